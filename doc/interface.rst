@@ -1,0 +1,391 @@
+=========
+Interface
+=========
+
+This page gives what is seen at the ports of ``dba_top`` and ``dba_tile`` and in the ring registers, and what
+happens where requests meet on one resource.
+The function and the data formats are in :doc:`plan`.
+
+Top-level ports
+===============
+
+All streams follow valid/ready rules: a beat moves on a rising edge of ``clk`` where valid and ready are both 1.
+A sender keeps valid and its data stable until the beat moves.
+The block's readies do not depend on the valids in the same cycle, and ``res_valid`` does not depend on
+``res_ready``.
+
+.. list-table:: dba_top ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 889 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low, at least 4 ``clk`` cycles
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - south
+     - ring clock, 4.0 ns
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - ring reset, active low, at least 4 ``ring_clk`` cycles
+   * - ``scan_en``
+     - in
+     - 1
+     - clk
+     - south
+     - scan shift enable, also the clock gates' test enable
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - test mode: reset synchronizers bypassed
+   * - ``scan_in``
+     - in
+     - 17
+     - clk, ring_clk
+     - south
+     - scan chain inputs; chains 0 to 15 on ``clk``, chain 16 on ``ring_clk``
+   * - ``scan_out``
+     - out
+     - 17
+     - clk, ring_clk
+     - south
+     - scan chain outputs
+   * - ``load_valid``
+     - in
+     - 1
+     - clk
+     - west
+     - load beat valid
+   * - ``load_ready``
+     - out
+     - 1
+     - clk
+     - west
+     - load beat accepted
+   * - ``load_data``
+     - in
+     - 128
+     - clk
+     - west
+     - eight 16-bit pixel lanes
+   * - ``load_last``
+     - in
+     - 1
+     - clk
+     - west
+     - last beat of the load
+   * - ``wgt_valid``
+     - in
+     - 1
+     - clk
+     - north
+     - weight beat valid
+   * - ``wgt_ready``
+     - out
+     - 1
+     - clk
+     - north
+     - weight beat accepted
+   * - ``wgt_data``
+     - in
+     - 64
+     - clk
+     - north
+     - record beat
+   * - ``wgt_last``
+     - in
+     - 1
+     - clk
+     - north
+     - last beat of the record
+   * - ``res_valid``
+     - out
+     - 1
+     - clk
+     - east
+     - result beat valid
+   * - ``res_ready``
+     - in
+     - 1
+     - clk
+     - east
+     - result beat accepted
+   * - ``res_data``
+     - out
+     - 128
+     - clk
+     - east
+     - eight 16-bit pixel lanes, sign-extended
+   * - ``res_last``
+     - out
+     - 1
+     - clk
+     - east
+     - last beat of the result
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring_clk
+     - south
+     - ring byte valid
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ring_clk
+     - south
+     - ring byte
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ring_clk
+     - south
+     - ring byte valid, to the next node
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ring_clk
+     - south
+     - ring byte, to the next node
+
+Port timing budgets (at the block's pins, from the mean clock arrival at its registers) are 355 ps on the load
+stream, 480 ps on the weight stream and 400 ps on the result stream, in both directions.
+Ring ports have 2.0 ns of ``ring_clk``, and the other ports half the period of their clock.
+
+Tile ports
+==========
+
+Every port of ``dba_tile`` is on ``clk``. Inputs come from registers of the top one cycle away, and outputs go
+to registers of the collector.
+
+.. list-table:: dba_tile ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - the core's synchronized reset, active low, used synchronously
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable and clock gate test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2
+     - the tile's two scan chains
+   * - ``op_valid``
+     - in
+     - 1
+     - a tap is issued this cycle
+   * - ``op_first``
+     - in
+     - 1
+     - first tap of a group: the accumulators take the product alone
+   * - ``op_last``
+     - in
+     - 1
+     - last tap of a group: the group's results are requantized after it
+   * - ``op_data``
+     - in
+     - 48
+     - four samples, pixel ``p`` in bits ``12p+11 : 12p``
+   * - ``wt_data``
+     - in
+     - 32
+     - four weights, output channel ``j`` of the group in bits ``8j+7 : 8j``
+   * - ``cfg_scale``
+     - in
+     - 48
+     - four scales, channel ``j`` in bits ``12j+11 : 12j``
+   * - ``cfg_shift``
+     - in
+     - 5
+     - shift ``s``
+   * - ``cfg_relu``
+     - in
+     - 1
+     - ReLU on
+   * - ``cfg_rsd_en``
+     - in
+     - 1
+     - add the residual
+   * - ``rsd_valid``
+     - in
+     - 1
+     - load ``rsd_data`` into the residual register
+   * - ``rsd_data``
+     - in
+     - 48
+     - four residual samples, pixel ``p`` in bits ``12p+11 : 12p``
+   * - ``out_valid``
+     - out
+     - 1
+     - a result of one output channel
+   * - ``out_data``
+     - out
+     - 48
+     - four results, pixel ``p`` in bits ``12p+11 : 12p``
+
+The tile takes ``op_*`` and ``wt_data`` of a tap in the same cycle.
+The ``cfg_*`` inputs are taken in the cycle of ``op_last`` and belong to the group that it ends.
+The residual register takes ``rsd_data`` when ``rsd_valid`` is 1; its value is used for the group whose
+``op_last`` comes next, and ``rsd_valid`` must come at least one cycle before that ``op_last``.
+After ``op_last`` in cycle ``T``, ``out_valid`` is 1 in four consecutive cycles ``T + L`` to ``T + L + 3``, for output
+channels 0 to 3 of the group in order, where ``L`` is the tile's fixed result latency (at most 9).
+A group lasts at least 9 cycles, so bursts never overlap.
+``op_valid`` low makes the cycle a bubble: the accumulators and products hold.
+
+Register ring
+=============
+
+The ring carries bytes on ``ring_clk`` from node to node. A frame is two bytes on consecutive cycles with
+``ring_in_valid`` set on both: a header and a data byte.
+
+.. list-table:: Ring frame header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7
+     - write
+     - 1 = write, 0 = read
+   * - 6:4
+     - hop
+     - nodes to pass before the target; 0 = this node
+   * - 3:0
+     - addr
+     - register address
+
+Every frame leaves on ``ring_out`` two cycles after it entered.
+A frame with hop 0 is for this node: the header leaves with hop 7, a write updates the register, and the data
+byte leaves carrying the register's value after the write (a read returns the value, a write echoes it).
+A frame with another hop leaves with the hop decreased by one and its data unchanged.
+Frames may follow each other back to back.
+The ring master waits 4 ``ring_clk`` cycles after ``ring_rst_n`` rises before sending.
+
+.. list-table:: Ring registers
+   :header-rows: 1
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0
+     - ``CTRL``
+     - read, write
+     - 0
+     - 0: ``separate_x`` (a load carries ``y`` then ``x``); 7:1 read 0
+   * - 1
+     - ``COMMAND``
+     - write
+     - 0
+     - 0: ``restart``, 1: ``clear_status``; writing 1 issues the command, reads return 0
+   * - 2
+     - ``STATUS``
+     - read
+     - 0 until the first status crosses
+     - the core's status, below
+   * - 3 to 15
+     - none
+     - read 0
+     -
+     - writes are ignored
+
+.. list-table:: STATUS bits
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - ``abort``
+     - sticky: a core reset happened; cleared by ``clear_status``
+   * - 1
+     - ``discarding``
+     - the streams are discarded until ``restart``
+   * - 2
+     - ``load_error``
+     - sticky: ``load_last`` did not match the load's length
+   * - 3
+     - ``record_error``
+     - sticky: a bad header or a ``wgt_last`` that did not match the record's length
+   * - 4
+     - ``busy``
+     - a pixel tile is in progress (from its first load beat to its last result beat)
+   * - 5
+     - ``config_wait``
+     - the core waits for the configuration replay
+   * - 7:6
+     - none
+     - 0
+
+``STATUS`` reads the last status that crossed from the core, at most about 16 ``ring_clk`` cycles old.
+``restart`` ends the discarding state, and when the block is not discarding it aborts the pixel tile in progress
+and returns the sequencer and both parsers to a record boundary, as a core reset would but keeping the
+configuration and the status.
+A ``restart`` drops ``res_valid`` even in mid-result, so the ISP stops its result receiver first.
+
+Where requests meet
+===================
+
+.. list-table:: Outcomes
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Load beat offered during a pixel tile (after its last load beat, before its last result beat)
+     - ``load_ready`` stays low; the beat waits
+   * - Weight beats while both weight banks hold layers not yet finished
+     - ``wgt_ready`` stays low until the running layer ends
+   * - Kernel record while a pixel tile is being computed
+     - held at its header until the tile's last layer ends, so the running layers keep their kernel
+   * - Result stream back-pressure (``res_ready`` low)
+     - ``res_valid`` and the beat are held; the next load waits for the last result beat; the compute pipeline is never stalled, because the result stream runs only after the last layer
+   * - Ring write of ``CTRL`` during a pixel tile
+     - lands in the shadow copy; the pixel tile keeps the working copy and the next one uses the new value
+   * - Two ring writes before the first has crossed
+     - the transfer carries the configuration as it stands when it starts, so the last write wins; commands written before a transfer starts are all carried by it
+   * - ``restart`` and ``clear_status`` in one write
+     - both act, in the same cycle
+   * - Core reset (``rst_n`` low) in mid-load, mid-record or mid-result
+     - readies and ``res_valid`` fall on the edge where the internal reset asserts; the beat on that edge completes; nothing moves until the replay lands, and then only into the discarding state
+   * - Load or weight beat offered in the first cycle after the core reset ends
+     - not taken: ``load_ready`` and ``wgt_ready`` are low until the replay lands
+   * - Ring reset (``ring_rst_n`` low) alone
+     - ring registers return to their defaults, ``ring_out_valid`` stays low, frames in flight are lost; the defaults are replayed to the core when it ends; the core's streams continue
+   * - Ring frame sent in the first allowed cycle (4 ``ring_clk`` cycles after ``ring_rst_n`` rises)
+     - taken and forwarded
+   * - Core reset and ring reset together
+     - as power-up
+   * - Observation bank asked for more than a group's cycles of residual reads and save writes
+     - the sequencer inserts idle cycles at the group boundary; results are unchanged

@@ -1,0 +1,597 @@
+=========================
+Cozumel-DBA specification
+=========================
+
+Cozumel-DBA is the deblur accelerator of the camera ISP, built as an ASAP7 hard macro that runs at 1.125 GHz.
+It deblurs a 32 x 16 pixel tile of one channel (halo included) by an unrolled, fixed-point deconvolution.
+Each iteration is a data step, which convolves the estimate with the frame's blur kernel and its flipped copy
+against the blurred observation, followed by a small denoising network.
+The block computes every step as a convolution layer on eight identical compute tiles (``dba_tile``), fed from
+eleven SRAMs by the top level (``dba_top``).
+This document is the specification that the RTL, the reference model and the testbench are written against.
+The port and register tables are in :doc:`interface`, and the faults found in the plan are in :doc:`design_review`.
+
+Function
+========
+
+Samples and formats
+-------------------
+
+A pixel tile is 32 columns by 16 rows.
+Pixel ``(row, col)`` has row 0 at the top and column 0 at the west.
+Every image value inside the block is a 12-bit signed sample (-2048 to 2047).
+Wherever a sample travels in a 16-bit lane (streams and SRAM words), it is sign-extended from bit 11.
+The block reads only bits 11:0 of an incoming lane and ignores bits 15:12.
+
+.. list-table:: Number formats
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Sample
+     - 12-bit signed integer
+   * - Layer weight
+     - 8-bit signed integer
+   * - Kernel tap
+     - 8-bit signed, Q0.7 (a tap of 128 would be 1.0)
+   * - Per-channel scale
+     - 12-bit signed integer
+   * - Shift ``s``
+     - 5-bit unsigned, 0 to 31
+   * - Accumulator
+     - 24-bit signed, saturating
+
+Layers
+------
+
+Every layer is a correlation over all 512 positions of the pixel tile, with zero padding outside it.
+For output channel ``co`` and pixel ``p``::
+
+    acc(co, p) = sum over ci, then d, of sat24 steps of  w(co, ci, d) * in(ci, p + d)
+
+The sum runs over input channels ``ci = 0 .. cin-1`` in the outer order and offsets ``d = (dy, dx)`` in row-major
+order in the inner one, and the accumulator saturates to 24 bits after every tap:
+``acc = sat24(acc + in * w)``, starting from 0 at the first tap.
+Because the result saturates at every tap, the order of the taps is part of the function.
+``in(ci, q)`` is 0 when ``q`` lies outside the tile.
+
+There are three layer kinds:
+
+.. list-table:: Layer kinds
+   :header-rows: 1
+
+   * - Kind
+     - Code
+     - Offsets
+     - Weights
+   * - 3 x 3 convolution
+     - 0
+     - ``dy, dx`` in -1 .. 1, 9 taps
+     - from the layer record, ``cin`` and ``cout`` from 1 to 16
+   * - Kernel convolution
+     - 1
+     - ``dy, dx`` in -2 .. 2, 25 taps
+     - kernel taps in reverse order, ``cin = cout = 1``
+   * - Flipped-kernel convolution
+     - 2
+     - ``dy, dx`` in -2 .. 2, 25 taps
+     - kernel taps in stream order, ``cin = cout = 1``
+
+The kernel record gives 25 taps ``k[i]``, ``i = 5 * (ky + 2) + (kx + 2)`` for ``ky, kx`` in -2 .. 2.
+The textbook convolution ``(k * x)(p) = sum of k(d) x(p - d)`` is a correlation with ``w(d) = k(-d)``, so the
+kernel-convolution layer uses ``w(d) = k[24 - i(d)]`` and the flipped-kernel layer ``w(d) = k[i(d)]``.
+For a one-pixel motion blur with ``k(0, 0) = k(0, 1) = 64``, the kernel layer gives
+``(x(p) + x(p - (0, 1))) / 2`` after scaling, which is the blurred observation, and the flipped layer applies
+the adjoint.
+
+Requantizer
+-----------
+
+Each accumulator that a layer keeps becomes a sample by::
+
+    t   = acc * scale(co)                 (36-bit product, exact)
+    t   = (t + 2^(s-1)) >>> s             (no rounding term when s = 0)
+    t   = t + residual(p)                 (when the layer has a residual)
+    t   = max(t, 0)                       (when ReLU is on)
+    out = sat12(t)
+
+``>>>`` is an arithmetic shift, so the rounding is half up (towards plus infinity).
+The intermediate values are exact, so no step wraps.
+The residual is one channel (the observation ``y`` or the saved estimate ``x``) and is added to every output
+channel of the layer.
+
+Iteration program
+-----------------
+
+An iteration is a program of layer records. The data step is two kernel layers::
+
+    r = y - k * x         kernel convolution, scale -2^(s-7), residual y
+    z = x + lambda k' * r flipped-kernel convolution, scale lambda 2^(s-7), residual x, save
+
+with ``s`` at least 7, so that the Q0.7 taps are scaled back to sample units.
+For example, a box blur in taps that sum to 128 over a flat tile ``x = y = 1000`` gives ``acc = 128000`` and,
+with ``s = 7`` and scale -1, ``r = 0``.
+The denoiser that follows is a 1-to-16 layer, one or more 16-to-16 layers, and a 16-to-1 layer with the global
+residual ``x`` (which holds ``z`` after the save of the data step) and the save flag.
+The number of iterations and of 16-to-16 layers is set by the program, and the last layer of the program has
+the last flag.
+
+Passes and halo
+---------------
+
+Zero padding corrupts a band along every tile edge: a 5 x 5 layer widens it by 2 pixels and a 3 x 3 layer
+by 1.
+The ISP overlaps pixel tiles and keeps only the clean centre, so a program must stay shallow.
+A data step widens the band by 4 pixels and a denoiser with ``n`` 16-to-16 layers by ``2 + n``, so a whole
+iteration with one 16-to-16 layer leaves only 2 clean rows, and two iterations leave none.
+
+For this reason a load can carry the estimate ``x`` separately from ``y`` (register ``CTRL.separate_x``), and
+the ISP runs each data step and each denoiser as a pass of its own, with a fresh halo:
+
+.. list-table:: Halo of each pass
+   :header-rows: 1
+
+   * - Pass
+     - Program
+     - Halo (pixels each side)
+     - Clean centre
+   * - Data step
+     - kernel layer, flipped-kernel layer (last, save)
+     - 4
+     - 24 x 8
+   * - Denoiser, one 16-to-16 layer
+     - 1-to-16, 16-to-16, 16-to-1 (last, save)
+     - 3
+     - 26 x 10
+   * - Whole iteration, ``x0 = y`` (``separate_x = 0``)
+     - both of the above
+     - 7
+     - 18 x 2
+
+The output of every pass is the last layer's channel 0, which the ISP feeds to the next pass as ``x``.
+
+Streams
+=======
+
+Load stream
+-----------
+
+The load stream carries one pixel tile in 128-bit beats of eight 16-bit lanes.
+Beat ``n`` of an image holds row ``n / 4`` and columns ``8 (n % 4)`` to ``8 (n % 4) + 7``, with the lowest
+column in bits 15:0.
+With ``separate_x = 0`` a load is 64 beats of ``y``, and the block writes it to both halves of the observation
+bank (as ``y`` and as the estimate ``x0 = y``) and to channel 0 of buffer P.
+With ``separate_x = 1`` a load is 64 beats of ``y`` followed by 64 beats of ``x``, and ``x`` goes to the upper half
+of the observation bank and to channel 0 of buffer P.
+``load_last`` is asserted with the last beat of the load (beat 63, or 127 with ``separate_x``).
+The observation bank is single-port and 64 bits wide, so the block accepts at most one beat every four cycles
+(256 cycles for a load of 64 beats).
+
+Weight stream
+-------------
+
+The weight stream carries records of 64-bit beats, each opened by a header beat whose bits 3:0 give the record
+kind. ``wgt_last`` is asserted with the last beat of each record.
+
+.. list-table:: Record kinds
+   :header-rows: 1
+
+   * - Kind
+     - Record
+     - Beats after the header
+   * - 1
+     - Kernel record
+     - 4
+   * - 2
+     - Layer record
+     - 4 scale beats, then the weight beats
+   * - other
+     - none: a record error
+     -
+
+Kernel record beats 1 to 4 hold the taps ``k[0]`` to ``k[24]``, tap ``i`` in byte ``i % 8`` of beat
+``1 + i / 8`` (byte ``b`` is bits ``8b+7 : 8b``). The last beat has 7 unused bytes.
+A kernel record is taken only while no pixel tile is being computed; it is held at its header beat until then.
+The kernel is normally loaded once a frame.
+
+Layer record header fields:
+
+.. list-table:: Layer header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - kind
+     - 2
+   * - 5:4
+     - layer
+     - 0 = 3 x 3, 1 = kernel convolution, 2 = flipped-kernel convolution, 3 = record error
+   * - 9:6
+     - cin_m1
+     - input channels minus 1
+   * - 13:10
+     - cout_m1
+     - output channels minus 1
+   * - 14
+     - src
+     - input buffer, 0 = P, 1 = Q; the output goes to the other buffer
+   * - 16:15
+     - rsd
+     - residual: 0 = none, 1 = ``y``, 2 = ``x``, 3 = record error
+   * - 21:17
+     - shift
+     - ``s``
+   * - 22
+     - relu
+     - ReLU on
+   * - 23
+     - save
+     - channel 0 of the output is also written to the upper half of the observation bank (``x``)
+   * - 24
+     - last
+     - last layer of the program; the result stream follows it
+   * - 63:25
+     - unused
+     - ignored
+
+A kernel layer with ``cin_m1`` or ``cout_m1`` other than 0 is a record error.
+Scale beats 1 to 4 hold ``scale(co)`` in bits ``16 (co % 4) + 11 : 16 (co % 4)`` of beat ``1 + co / 4``.
+Scales of channels at or above ``cout`` are ignored.
+
+The weight beats follow for a 3 x 3 layer only; kernel layers have none.
+The weights are a list of entries, one for each group ``g = 0 .. G-1`` (``G = ceil(cout / 4)``), input channel
+and tap, in the order of the schedule: entry ``e = (g * cin + ci) * 9 + t`` with ``t = 3 (dy + 1) + (dx + 1)``.
+An entry is four bytes, byte ``j`` the weight of output channel ``4g + j`` (0 for a channel at or above
+``cout``).
+Beat ``5 + m`` holds entry ``2m`` in bits 31:0 and entry ``2m + 1`` in bits 63:32, so a layer record has
+``5 + ceil(9 G cin / 2)`` beats, the last one padded with zeros when the count of entries is odd.
+A 16-to-16 layer is 293 beats.
+
+Result stream
+-------------
+
+After the layer with the last flag has written its output, the result stream sends channel 0 of that layer's
+output buffer: 64 beats in the order and format of a load, with ``res_last`` on beat 63.
+The next load is accepted after the last result beat.
+
+Framing errors
+--------------
+
+A header of an unknown kind or with a reserved field value, a ``wgt_last`` that does not match the record's
+length, or a ``load_last`` that does not match the load's length sets the sticky status bit of its stream and
+puts the block into the discarding state (below), because the framing of the stream can no longer be trusted.
+
+Memories and data layout
+========================
+
+.. list-table:: SRAMs
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+   * - ``u_fbank_p0`` .. ``p3``, ``u_fbank_q0`` .. ``q3``
+     - fakeram_256x128
+     - feature buffers P and Q, 16 channels of the pixel tile each
+   * - ``u_wbank_0``, ``u_wbank_1``
+     - fakeram_256x128
+     - weights and scales of the current and the next layer
+   * - ``u_obank``
+     - fakeram_256x64
+     - observation ``y`` (words 0-127) and the saved estimate ``x`` (words 128-255)
+
+Every macro sits behind a wrapper (``dba_sram_256x128``, ``dba_sram_256x64``).
+The macros are single-port: a cycle either reads or writes one word.
+Read data is captured by a register in exactly the cycle after the read, because the macro's model drives it
+unknown once the enable falls.
+
+Feature banks
+-------------
+
+Bank ``b`` of a buffer holds columns ``8b`` to ``8b + 7``, lane ``i`` (bits ``16i+15 : 16i``) holding
+column ``8b + i``.
+Channel ``c``, row ``r`` is at address ``16c + r`` in all four banks of the buffer, so one read cycle of the
+four banks gives one full row of one channel.
+
+Weight banks
+------------
+
+A layer record is written to the weight bank that the sequencer is not using.
+
+.. list-table:: Weight bank map
+   :header-rows: 1
+
+   * - Words
+     - Contents
+   * - 0 to 143
+     - weight entry ``e`` in bits ``32 (e % 4) + 31 : 32 (e % 4)`` of word ``e / 4``
+   * - 144 to 253
+     - unused
+   * - 254, 255
+     - ``scale(co)`` in bits ``16 (co % 8) + 11 : 16 (co % 8)`` of word ``254 + co / 8``
+
+The header of a layer waiting in a weight bank is held in a register beside it.
+
+Observation bank
+----------------
+
+Word ``8r + k`` holds ``y`` at row ``r``, columns ``4k`` to ``4k + 3`` (lane ``i`` in bits ``16i+15 : 16i``),
+and word ``128 + 8r + k`` holds ``x`` at the same pixels.
+Four columns are exactly the pixels of one tile, so one word is one tile's residual for one row.
+
+Layer schedule and bank access plan
+===================================
+
+The sequencer computes a layer row by row.
+For output row ``y`` and group ``g`` (output channels ``4g`` to ``4g + 3``) it steps through input channel ``ci``,
+then ``dy``, then ``dx``, one tap a cycle, so a group takes ``cin * 9`` or 25 cycles.
+Each cycle the feeder delivers row ``y + dy`` of channel ``ci``, shifted by ``dx`` with zero fill, and every tile
+takes its four pixels.
+Pixel ``p`` of a tile in column group ``k`` is column ``4k + p``:
+
+.. list-table:: Columns, tiles and bank pairs
+   :header-rows: 1
+
+   * - Columns
+     - 0-3
+     - 4-7
+     - 8-11
+     - 12-15
+     - 16-19
+     - 20-23
+     - 24-27
+     - 28-31
+   * - Tile
+     - 0
+     - 1
+     - 4
+     - 5
+     - 2
+     - 3
+     - 6
+     - 7
+   * - Bank pair
+     - 0
+     - 0
+     - 1
+     - 1
+     - 2
+     - 2
+     - 3
+     - 3
+
+All tiles get the same four weights each cycle.
+After the last tap of a group the tiles requantize its 16 accumulators while the next group starts with a clear,
+with no idle cycle between groups or rows.
+
+.. list-table:: Bank accesses
+   :header-rows: 1
+
+   * - Bank
+     - Access
+     - When
+   * - Input buffer, all four banks
+     - read ``16 ci + y + dy``
+     - once for each ``(ci, dy)``; the 3 or 5 taps of that row share the read. No read when ``y + dy`` lies outside the tile.
+   * - Output buffer, all four banks
+     - write ``16 (4g + j) + y``
+     - once for each kept channel ``j`` of a group, after its requantization
+   * - Weight bank in use
+     - read word ``e / 4``
+     - every tap of a 3 x 3 layer; the two scale words at the start of the layer
+   * - Observation bank
+     - read ``y`` or ``x`` row ``y`` (8 words)
+     - once for each group, when the layer has a residual
+   * - Observation bank
+     - write ``x`` row ``y`` (8 words)
+     - after group 0 of each row, when the layer has the save flag
+
+The input and output buffers are different, so the feature banks never see a read and a write in one cycle.
+The observation bank can be asked for 16 accesses in a group of 9 cycles (a 1-to-16 layer with residual and
+save). The sequencer then inserts idle cycles at the group boundary until the accesses of the group have been
+made. A layer without residual or save never waits, so a 3 x 3 16-to-16 layer takes
+16 x 4 x 16 x 9 = 9,216 cycles plus the pipeline's fill, against the target of 9,300.
+
+The sequencer starts a layer only when its record is complete in a weight bank, and it takes kernel layers'
+weights from the kernel registers.
+
+Pipeline
+--------
+
+The pipeline from a feature-bank read to the accumulator update is fixed and has no back-pressure.
+Edges are counted from the clock edge that registers the address into the bank.
+
+.. list-table:: Tap pipeline
+   :header-rows: 1
+
+   * - Edge
+     - Feature path
+     - Weight and control path
+     - Where
+   * - 0
+     - address and enable into the feature bank
+     - address into the weight bank
+     - bank-pair spine, strip
+   * - 1
+     - read data captured
+     - read data captured
+     - spine, strip
+   * - 2
+     - buffer select (P or Q), ``dx`` shift with two lanes each way from the neighbouring pairs
+     - entry select, broadcast root register
+     - spine, strip
+   * - 3
+     - distribution register
+     - broadcast branch register
+     - channel beside the tile
+   * - 4
+     - tile operand register
+     - tile weight and control register
+     - tile
+   * - 5
+     - product register (12 x 8 signed)
+     -
+     - tile
+   * - 6
+     - accumulator
+     -
+     - tile
+
+The latency is 6 cycles, against the limit of 9.
+The three spare cycles are kept for a wire stage on the 220 um boundary between pairs 1 and 2, or in the weight
+broadcast, if placed timing needs one.
+The requantizer follows in the tile: the accumulators of a group are copied to a hold register after the last
+tap, and four values a cycle (one output channel of the tile's four pixels) go through a pipelined multiply,
+round-and-shift and residual-and-saturate.
+
+Clocks, resets, modes and test
+==============================
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Domain
+   * - ``clk``
+     - 889 ps
+     - port, south edge
+     - everything but the register ring
+   * - ``ring_clk``
+     - 4.0 ns
+     - port, south edge
+     - register ring node, asynchronous to ``clk``
+
+Modes are ``func`` and ``shift``.
+In ``shift`` the tester holds ``scan_en`` and ``test_mode`` at 1 and drives both clocks at 100 MHz.
+Full scan uses mux-D scan flops stitched by location after the first global placement, and chains never mix
+clocks.
+Clock gating uses the kit's ICG cells behind ``dba_clock_gate``, with the test enable tied to ``scan_en``.
+
+Resets
+------
+
+Each domain has its own reset input, ``rst_n`` for ``clk`` and ``ring_rst_n`` for ``ring_clk``.
+``dba_rst_sync`` samples the input through two flip-flops, so the domain's reset asserts two edges after the
+input falls and releases two edges after it rises, always on a clock edge.
+No ASAP7 scan flop has an asynchronous reset, so every register uses this reset synchronously, and the clock
+must run during reset.
+The input must stay low for at least four cycles of its clock.
+In ``test_mode`` the synchronizer is bypassed so that the tester controls the reset directly.
+
+Each stream ready, and each valid that the block drives, is gated by the same registered reset that the logic
+uses, so they fall on the edge where the reset asserts and no beat is taken or offered while the logic behind
+the port is in reset.
+``dba_clock_gate`` opens while its domain's reset is asserted, so registers behind a closed gate reset too.
+
+Configuration and status crossing
+---------------------------------
+
+The ring node keeps the ring registers (:doc:`interface`) on ``ring_clk``.
+Their configuration crosses to ``clk`` by a four-phase request-acknowledge handshake with held data, as one
+transfer that carries the whole configuration and any commands written since the last transfer.
+The core's status crosses back the same way, repeatedly, so that a ring read of ``STATUS`` is never more than
+about 16 ring clock cycles old.
+The core keeps the received configuration as its shadow copy, and loads its working copy from it only between
+pixel tiles (from the end of the result stream to the first beat of the next load).
+
+Reset of the core alone
+-----------------------
+
+A core reset aborts the pixel tile in progress and clears the sequencer, the stream parsers and the shadow
+configuration. SRAM contents are not cleared.
+When the reset ends the core reports ``STATUS.config_wait``, and the ring node answers with a replay of the
+whole configuration (without commands).
+Until the replay has landed, ``load_ready`` and ``wgt_ready`` stay low and ``res_valid`` is low.
+The core then starts in the discarding state (``STATUS.discarding`` and the sticky ``STATUS.abort`` set), in
+which it accepts and drops every beat of the load and weight streams and offers no result.
+The ISP stops its senders, lets them drain, and writes ``COMMAND.restart``.
+From then on every stream starts at a record boundary: a new pixel tile on the load stream, a kernel or layer
+record on the weight stream.
+The DMA that holds a beat under valid/ready rules across the reset therefore never has it parsed as a header.
+
+Reset of the ring alone
+-----------------------
+
+A ring reset returns the ring registers to their defaults and drops ring frames in flight, and ``ring_out_valid``
+stays low while it lasts.
+When it ends, the ring node replays the defaults to the core, which lands within 16 ``ring_clk`` cycles of
+``ring_rst_n`` rising, so the two copies agree again.
+The ring master must wait 4 ``ring_clk`` cycles after ``ring_rst_n`` rises before it sends the first byte, and it
+should not start a pixel tile until the replay has landed.
+The core's streams are not affected.
+
+Power-up
+--------
+
+Both resets are applied together. The block then waits in the discarding state for ``COMMAND.restart`` like
+after any core reset, and ``STATUS.abort`` is set.
+
+Floorplan and clocking
+======================
+
+The die is a 1.4:1 rectangle, wide east-west.
+Tiles 0 to 3 form the west column (north to south), unmirrored, with their pins on the east edge.
+Tiles 4 to 7 form the east column, mirrored about the vertical axis, with their pins on the west edge.
+Between the columns is the memory column, with two rows of five 256x128 SRAMs.
+Row N holds the pairs (P0, Q0), (P1, Q1) and W0, row S holds (P2, Q2), (P3, Q3) and W1.
+The two banks of a pair face each other across a spine, where the pair's read registers, buffer select and write
+data registers sit.
+Between the rows is a strip with the observation bank, the sequencer, the weight broadcast root and the
+collector.
+
+Pair 0 feeds tiles 0 and 1, pair 1 tiles 4 and 5, pair 2 tiles 2 and 3, and pair 3 tiles 6 and 7.
+The ``dx`` shift exchanges only two lanes each way at each boundary between neighbouring pairs, so the 512-bit row
+never crosses the die.
+The keep-out for the SoC's thermal and process monitor (30 x 30 um, no cells and no routing below M5) sits in the
+north-west quadrant, in the channel between pair 0 and the boundary of tiles 0 and 1, which is widened to about
+34 um in the north half.
+The distribution registers of tiles 0 and 1 sit north and south of it, and their wires cross it on M5 to M7.
+The load logic sits in the west channel, the weight receiver at its north end and the ring node at its south end.
+The result logic sits at the east end of the strip.
+
+Tiles route M1 to M5 with power pins on M5.
+The top routes signals on M1 to M7 and uses M8 and M9 for power only.
+The SRAMs obstruct M1 to M4, so the top routes over them on M5 to M7 and over the tiles on M6 and M7.
+
+``clk`` and ``ring_clk`` enter on the south edge.
+Each level builds its own clock tree. The top's tree is balanced against the clock latency that the tiles'
+timing views give.
+
+Sizes and margins
+=================
+
+.. list-table:: Budgets
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+     - Basis
+   * - Tile
+     - 24,000 cells, about 2,700 um2 of cells, 4,700 um2 core at 58%
+     - 0.11 um2 a cell
+   * - Top own logic
+     - 17,000 cells, about 3,000 um2
+     - about 3,200 flops in spines, distribution and broadcast, and hold buffers on the SRAM inputs
+   * - SRAMs
+     - 10 x 1,404 + 702 = 14,747 um2
+     - macro LEFs (16.72 x 84.0 um and 16.72 x 42.0 um)
+   * - Die
+     - about 320 x 228 um
+     - this floorplan at 52% top utilization
+
+Utilization of a level is its own placed cells and SRAM macros over its core, less the hardened tiles and the
+keep-out.
+The weight broadcast leg is at most about 190 um from the root to the farthest tile pin, in two register stages
+of equal depth on every branch.
+
+The static IR-drop limit of 3% is shared as 2.5% for the top and 0.5% inside a tile, because the drops add and a
+tile fed over its own M5 straps drops far less than the top.
+The memory rows draw about 4 W/mm2, twice the die's average, so the memory column gets its own grid.
+
+The accumulate loop (24-bit add, overflow select and clear) must keep 40 ps of setup slack at SS in every tile
+instance, with no timing exception, because the SoC holds that margin for aging.
+The lane computes the overflow in parallel with the sum and decodes the clear a cycle early.

@@ -192,6 +192,8 @@ kind. ``wgt_last`` is asserted with the last beat of each record.
 Kernel record beats 1 to 4 hold the taps ``k[0]`` to ``k[24]``, tap ``i`` in byte ``i % 8`` of beat
 ``1 + i / 8`` (byte ``b`` is bits ``8b+7 : 8b``). The last beat has 7 unused bytes.
 A kernel record is taken only while no pixel tile is being computed; it is held at its header beat until then.
+A kernel record that follows a layer record without the last flag would wait for a program that cannot end, so
+it is a record error.
 The kernel is normally loaded once a frame.
 
 Layer record header fields:
@@ -236,7 +238,9 @@ Layer record header fields:
      - unused
      - ignored
 
-A kernel layer with ``cin_m1`` or ``cout_m1`` other than 0 is a record error.
+A kernel layer with ``cin_m1`` or ``cout_m1`` other than 0 is a record error, and so is a layer with the save
+flag and residual ``x`` that has more than four output channels, because its later groups would read an ``x``
+that the save of the same row has already replaced.
 Scale beats 1 to 4 hold ``scale(co)`` in bits ``16 (co % 4) + 11 : 16 (co % 4)`` of beat ``1 + co / 4``.
 Scales of channels at or above ``cout`` are ignored.
 
@@ -262,6 +266,7 @@ Framing errors
 A header of an unknown kind or with a reserved field value, a ``wgt_last`` that does not match the record's
 length, or a ``load_last`` that does not match the load's length sets the sticky status bit of its stream and
 puts the block into the discarding state (below), because the framing of the stream can no longer be trusted.
+The pixel tile in progress is abandoned and sends no further results.
 
 Memories and data layout
 ========================

@@ -1,0 +1,105 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements
+and the plan alone.
+Each row gives the failing case that they showed, its severity, the fix that the specification adopted, and
+the test or run that covers it.
+Rows DR-1 to DR-11 come from that review. Rows SR-1 to SR-3 come from a second reading of the plan against the
+requirements, and rows DF-n from faults that our own work found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With 3, 5 or 6 output channels a tile, 16 channels split into uneven groups and a 16-to-16 layer
+       scales to 10,368 to 11,520 cycles per 16 lanes, against 9,300.
+     - high
+     - ``TILE_OUT_CHANNELS`` stays a parameter (3 to 6) and is set to 4; a cell count off the estimate corrects
+       the estimate and the tile core, never the lane count.
+     - workload run of the bench (``FIGURE layer_cycles``, ``FIGURE lanes``), held by the top's throughput goal
+   * - DR-2
+     - The neighbour exchange carried one lane, so a 5 x 5 layer got wrong pixels 6-9, 14-17 and 22-25.
+     - high
+     - Two lanes each way at every pair boundary and a shift of -2 to +2.
+     - model test of boundary impulses; bench case ``dr2_boundary``
+   * - DR-3
+     - A data-step scale of -2^s ignored the taps' 7 fraction bits, so a flat tile gave ``r = -2048``.
+     - high
+     - Taps are Q0.7, scales -2^(s-7) and lambda 2^(s-7) with ``s`` at least 7; no rounding term at ``s = 0``.
+     - model test of a flat field; bench case ``dr3_flat``
+   * - DR-4
+     - The kernel layer computed a correlation, so a motion blur was mirrored.
+     - high
+     - The kernel layer reads the taps in reverse order and the flipped-kernel layer in stream order.
+     - model test against a direct convolution; bench case ``dr4_motion``
+   * - DR-5
+     - The first iteration's ``z`` layer read a saved estimate that nothing had written, so a pixel tile
+       depended on the one before.
+     - high
+     - A load writes ``y`` to both halves of the observation bank (or ``y`` and ``x`` with ``separate_x``).
+     - bench case ``dr5_two_tiles``; gate simulation from random starts
+   * - DR-6
+     - Ready was a synchronously reset register, so a beat was taken on the edge where reset asserted, and the
+       parser lost its framing.
+     - high
+     - Every ready and driven valid is gated by the domain's registered reset; every record has a header; after
+       a core reset the streams restart at a record boundary and ``STATUS.abort`` reports it.
+     - bench runs with a core reset in mid-load, mid-record and mid-result; bench assertion that no handshake
+       completes during reset; an access in the first cycle after reset
+   * - DR-7
+     - Registers behind a closed clock gate missed the synchronous reset.
+     - high
+     - ``dba_clock_gate`` opens while its domain's reset is asserted.
+     - four-state simulation after reset; bench reset in mid-traffic; gate simulation from all ones
+   * - DR-8
+     - A reset of one domain left the ring and core copies of the configuration different, and a ring frame
+       right after the ring reset was lost.
+     - medium
+     - Each reset's end triggers a replay of the whole configuration; the core keeps its readies low until it
+       lands and loads its working copy between pixel tiles; the ring master waits 4 ``ring_clk`` cycles.
+     - bench runs of each reset alone, with a read-back and a pixel tile after each, and a frame in the first
+       allowed cycle
+   * - DR-9
+     - The top's IR share could not hold over the SRAM rows at about 3.6 W/mm2.
+     - medium
+     - The memory column gets its own grid; the 3% is split as 2.5% for the top and 0.5% in a tile.
+     - the sign-off IR check at each level; the project's script that adds the tile's drop to the top's
+   * - DR-10
+     - The stated die gave the top 45% utilization, not 52%, and the top's logic was underpriced.
+     - medium
+     - The budget uses about 3,000 um2 for the top and a die of about 320 x 228 um; the outline is computed
+       from synthesized areas at RTL freeze.
+     - the floorplan check script on every placed layout, in CI
+   * - DR-11
+     - With the default size ratio, a 72,000-cell tile would pass the cell ceiling.
+     - low
+     - Both locked limits set ``size_ratio = 1.0``.
+     - the sign-off size check at each level
+   * - SR-1
+     - Zero padding widens the corrupt band by 7 pixels an iteration, so after two iterations no row of a
+       16-row tile is clean, and loads could not supply a fresh halo because every load set ``x0 = y``.
+     - high
+     - ``CTRL.separate_x``: a load can carry ``x`` after ``y``, so each data step and each denoiser runs as its
+       own pass with a fresh halo; the halo of each pass is stated in the specification.
+     - model test of separate ``x``; bench case ``separate_x``
+   * - SR-2
+     - After a core reset alone, a weight beat that the DMA held across the reset was parsed as a header.
+     - high
+     - After a core reset the block accepts and drops beats on both input streams until the ISP writes
+       ``COMMAND.restart``.
+     - bench run with a weight beat held across a core reset
+   * - SR-3
+     - Ready and valid fell asynchronously with ``rst_n``, so a sender still running could see a beat both taken
+       and refused.
+     - high
+     - The reset synchronizer samples ``rst_n`` as data, so the domain's reset asserts and releases on a clock
+       edge, and the readies and valids are gated by that same registered reset.
+     - bench assertion that ``load_ready``, ``wgt_ready`` and ``res_valid`` change only right after a clock edge

@@ -1,0 +1,11 @@
+# Tool commands and their settings
+
+THREADS ?= 8
+
+SYNTHESIS = gatesyn tools/synth.tcl
+SYNTH_EFFORT ?= medium
+SYNTH_LEAK_PRICE ?= 0.3
+
+LAYOUT = laypnr -threads $(THREADS) -exit -no_init
+
+EQUIVALENCE = tools/eqcheck.sh

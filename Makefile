@@ -1,0 +1,153 @@
+# Cozumel-DBA build: synthesis, layout stages and checks
+
+include flow/platform.mk
+include tools/tools.mk
+
+B = build/flow
+RTL = $(sort $(wildcard rtl/*.v rtl/*.sv))
+STAMP = scripts/stamp
+
+export FLOW_DIR = flow
+export PLATFORM_DIR TECH_LEF RC_SCRIPT THREADS
+export CELL_LEFS DONT_USE_CELLS
+export SLOW_LIBS
+
+.PHONY: all synth tile top timing pictures ci bench check-design check-targets equivalence early clean-flow FORCE
+all: timing
+
+include flow/tile/config.mk flow/top/config.mk
+
+# synthesis
+define synth_rules
+$(B)/$(1)/synth.hash: FORCE
+	@$(STAMP) $$@ $(RTL) $($(1)_SDC) tools/synth.tcl tools/tools.mk flow/platform.mk \
+	    "$(DONT_USE_CELLS) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $($(1)_BLACKBOXES) $($(1)_RESETS)"
+
+$(B)/$(1)/synth/synth.v: $(B)/$(1)/synth.hash
+	@mkdir -p $(B)/$(1)/synth $(B)/$(1)/logs
+	SYNTH_TOP=$($(1)_TOP) SYNTH_OUT=$(B)/$(1)/synth SYNTH_SDC=$($(1)_SDC) \
+	SYNTH_RTL="$(RTL)" SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" SYNTH_RESETS="$($(1)_RESETS)" \
+	SYNTH_LIBS="$(SLOW_LIBS) $(SRAM_LIBS)" SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	    $(SYNTHESIS) > $(B)/$(1)/logs/synth.log 2>&1 || (tail -20 $(B)/$(1)/logs/synth.log; exit 1)
+	touch $$@
+	python3 scripts/cell_report.py --top $($(1)_TOP) --lef $(CELL_LEFS) -- $$@ | tee $(B)/$(1)/synth/cells.rpt
+endef
+$(eval $(call synth_rules,tile))
+$(eval $(call synth_rules,top))
+
+# layout stages: each reads the previous database and writes its own
+STAGES = floorplan scan_swap global_place scan_stitch detail_place
+previous_scan_swap = floorplan
+previous_global_place = scan_swap
+previous_scan_stitch = global_place
+previous_detail_place = scan_stitch
+
+define stage_rules
+$(B)/$(1)/$(2).hash: FORCE $(if $(filter floorplan,$(2)),$(B)/$(1)/synth/synth.v $($(1)_MACRO_LEFS),$(B)/$(1)/$(previous_$(2)).odb)
+	@$(STAMP) $$@ $(if $(filter floorplan,$(2)),$(B)/$(1)/synth/synth.v flow/$(1)/floorplan.tcl flow/plan.tcl $($(1)_MACRO_LEFS) $($(1)_MACRO_LIBS),$(B)/$(1)/$(previous_$(2)).odb flow/$(2).tcl) \
+	    flow/open.tcl flow/$(1)/layers.tcl $(wildcard flow/$(1)/$(2).tcl) $($(1)_SDC) $($(1)_MACRO_LIBS)
+
+$(B)/$(1)/$(2).odb: $(B)/$(1)/$(2).hash
+	@mkdir -p $(B)/$(1)/logs
+	LEVEL=$($(1)_TOP) LEVEL_DIR=flow/$(1) STAGE=$(2) STAGE_DIR=$(B)/$(1) SDC=$($(1)_SDC) NETLIST=$(B)/$(1)/synth/synth.v \
+	MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)" \
+	$(if $(filter floorplan,$(2)),,STAGE_IN=$(B)/$(1)/$(previous_$(2)).odb) \
+	    $(LAYOUT) $(if $(filter floorplan,$(2)),flow/$(1)/floorplan.tcl,flow/$(2).tcl) \
+	    > $(B)/$(1)/logs/$(2).log 2>&1 || (tail -30 $(B)/$(1)/logs/$(2).log; exit 1)
+endef
+$(foreach level,tile top,$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+
+# placed timing at the slow corner
+define timing_rules
+$(B)/$(1)/timing.hash: FORCE $(B)/$(1)/detail_place.odb
+	@$(STAMP) $$@ $(B)/$(1)/detail_place.odb flow/timing.tcl flow/open.tcl flow/$(1)/layers.tcl $(wildcard flow/$(1)/timing.tcl) $($(1)_SDC) $($(1)_MACRO_LIBS)
+
+$(B)/$(1)/timing.rpt: $(B)/$(1)/timing.hash
+	LEVEL=$($(1)_TOP) LEVEL_DIR=flow/$(1) STAGE=timing STAGE_DIR=$(B)/$(1) SDC=$($(1)_SDC) \
+	MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)" STAGE_IN=$(B)/$(1)/detail_place.odb \
+	    $(LAYOUT) flow/timing.tcl > $(B)/$(1)/logs/timing.log 2>&1 || (tail -30 $(B)/$(1)/logs/timing.log; exit 1)
+endef
+$(eval $(call timing_rules,tile))
+$(eval $(call timing_rules,top))
+
+# abstract of the placed tile for the top
+$(B)/tile/abstract.hash: FORCE $(B)/tile/detail_place.odb
+	@$(STAMP) $@ $(B)/tile/detail_place.odb flow/abstract.tcl flow/open.tcl flow/tile/layers.tcl $(tile_SDC)
+
+$(B)/tile/abstract/dba_tile.lef $(B)/tile/abstract/dba_tile_ss.lib $(B)/tile/abstract/dba_tile_tt.lib $(B)/tile/abstract/dba_tile_ff.lib &: $(B)/tile/abstract.hash
+	@mkdir -p $(B)/tile/abstract
+	for name in ss tt ff; do \
+	    libs=$$(case $$name in ss) echo "$(SLOW_LIBS)";; tt) echo "$(TYPICAL_LIBS)";; ff) echo "$(FAST_LIBS)";; esac); \
+	    LEVEL=dba_tile LEVEL_DIR=flow/tile STAGE_DIR=$(B)/tile SDC=$(tile_SDC) MACRO_LEFS= MACRO_LIBS= \
+	    STAGE=abstract STAGE_IN=$(B)/tile/detail_place.odb CORNER=$$name CORNER_LIBS="$$libs" \
+	        $(LAYOUT) flow/abstract.tcl > $(B)/tile/logs/abstract_$$name.log 2>&1 \
+	        || { tail -30 $(B)/tile/logs/abstract_$$name.log; exit 1; }; \
+	done
+
+# pictures of the placed levels, by OpenROAD's own viewer
+$(B)/%/detail_place.png: $(B)/%/detail_place.odb
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(B)/$*/detail_place.def PICTURE=$@ MACRO_LEFS="$($*_MACRO_LEFS)" \
+	    openroad -threads $(THREADS) -no_init -exit flow/picture.tcl > $(B)/$*/logs/picture.log 2>&1 \
+	    || (tail -20 $(B)/$*/logs/picture.log; exit 1)
+
+pictures: $(B)/tile/detail_place.png $(B)/top/detail_place.png
+
+synth: $(B)/tile/synth/synth.v $(B)/top/synth/synth.v
+tile: $(B)/tile/timing.rpt
+top: $(B)/top/timing.rpt
+timing: tile top
+
+FORCE:
+
+clean-flow:
+	rm -rf $(B)
+
+# equivalence of the placed tile with the RTL, scan enable low
+$(B)/tile/netlist.hash: FORCE $(B)/tile/detail_place.odb
+	@$(STAMP) $@ $(B)/tile/detail_place.odb flow/write_netlist.tcl flow/open.tcl flow/tile/layers.tcl
+
+$(B)/tile/netlist.v: $(B)/tile/netlist.hash
+	LEVEL=dba_tile LEVEL_DIR=flow/tile STAGE=netlist STAGE_DIR=$(B)/tile SDC=$(tile_SDC) MACRO_LEFS= MACRO_LIBS= \
+	STAGE_IN=$(B)/tile/detail_place.odb NETLIST_OUT=$@ \
+	    $(LAYOUT) flow/write_netlist.tcl > $(B)/tile/logs/netlist.log 2>&1 || (tail -30 $(B)/tile/logs/netlist.log; exit 1)
+
+equivalence: $(B)/tile/netlist.v
+	$(EQUIVALENCE) dba_tile $(B)/tile/equivalence $(B)/tile/netlist.v $(B)/tile/synth/stages "$(SLOW_LIBS)" $(RTL)
+
+# design and target checks on the placed levels
+define check_rules
+check-design-$(1): $(B)/$(1)/detail_place.odb
+	LEVEL=$($(1)_TOP) LEVEL_DIR=flow/$(1) SDC=$($(1)_SDC) MACRO_LIBS="$($(1)_MACRO_LIBS)" \
+	STAGE_IN=$(B)/$(1)/detail_place.odb $(LAYOUT) flow/check_design.tcl > $(B)/$(1)/logs/check_design.log 2>&1; \
+	    status=$$$$?; grep -E '^(FAIL|design checks)' $(B)/$(1)/logs/check_design.log; exit $$$$status
+
+check-targets-$(1): $(B)/$(1)/detail_place.odb
+	LEVEL=$($(1)_TOP) LEVEL_DIR=flow/$(1) SCRIPTS_DIR=scripts STAGE_IN=$(B)/$(1)/detail_place.odb \
+	    $(LAYOUT) scripts/check_targets.tcl > $(B)/$(1)/logs/check_targets.log 2>&1; \
+	    status=$$$$?; grep -E '^(FAIL|utilization|chain|targets)' $(B)/$(1)/logs/check_targets.log; exit $$$$status
+endef
+$(eval $(call check_rules,tile))
+$(eval $(call check_rules,top))
+check-design: check-design-tile check-design-top
+check-targets: check-targets-tile check-targets-top
+
+# sign-off: the bench and the early constraint checks on the placed layouts
+SIGNOFF_OUT = build/signoff-ci
+
+bench:
+	signoff run signoff/dba_top.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/bench
+
+early: $(B)/tile/detail_place.odb $(B)/top/detail_place.odb
+	signoff run signoff/dba_tile.toml --early $(B)/tile/detail_place.def -j 4 --out $(SIGNOFF_OUT)/early_tile
+	signoff run signoff/dba_top.toml --early $(B)/top/detail_place.def -j 4 --out $(SIGNOFF_OUT)/early_top
+
+# Every step runs, so that one failure does not hide the others, and any failure fails ci.
+ci:
+	status=0; \
+	$(MAKE) bench || status=1; \
+	$(MAKE) check-design-tile || status=1; \
+	$(MAKE) equivalence || status=1; \
+	$(MAKE) tile top || status=1; \
+	$(MAKE) check-design-top check-targets || status=1; \
+	$(MAKE) early || status=1; \
+	exit $$status

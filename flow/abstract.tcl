@@ -1,0 +1,29 @@
+# Abstract and timing views of the placed tile
+
+# One corner a session, since a model written with several corners loaded takes the slow
+# corner's clock to output.
+
+set ::env(NO_SDC) 1
+source $::env(FLOW_DIR)/open.tcl
+
+# The port drivers are the top's own cells, which would be counted twice into every arc.
+set source [open $::env(SDC)]
+set text [read $source]
+close $source
+set views_sdc $::env(STAGE_DIR)/abstract/views.sdc
+set copy [open $views_sdc w]
+foreach line [split $text \n] {
+    if {![string match set_driving_cell* [string trim $line]]} {
+        puts $copy $line
+    }
+}
+close $copy
+read_sdc $views_sdc
+source $::env(RC_SCRIPT)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+estimate_parasitics -placement
+if {$::env(CORNER) eq "ss"} {
+    write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/abstract/dba_tile.lef
+}
+write_timing_model -library_name dba_tile_$::env(CORNER) $::env(STAGE_DIR)/abstract/dba_tile_$::env(CORNER).lib

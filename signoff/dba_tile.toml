@@ -1,0 +1,66 @@
+# Compute tile, hardened once and placed eight times
+include = "signoff/dba_tile.limits.toml"
+design = "designs/dba_tile.json"
+
+[files]
+synth = "build/flow/tile/synth/synth.v"
+def = "build/flow/tile/detail_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dba_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dba_tile.sdc"]
+
+# Port budgets from the top floorplan (derived in constraints/dba_tile.sdc)
+[[timing.port]]
+name = ["op_*", "wt_*", "rsd_*", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.15]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# The top's SRAMs appear in the bench that tests the tile where it stands
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

@@ -47,7 +47,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=smoke"
+      "+test=workload +case=workload",
+      "+case=smoke +seed=1",
+      "+case=random_a +seed=2",
+      "+case=random_b +test=reset_load +seed=3",
+      "+case=random_c +test=reset_record +seed=4",
+      "+case=dr2_boundary +test=reset_result +seed=5",
+      "+case=dr3_flat +test=ring_reset +seed=6",
+      "+case=dr4_motion +test=kernel_hold +seed=7",
+      "+case=dr5_two_tiles +seed=8 +wgt_after=64",
+      "+case=separate_x +case2=smoke +test=config +seed=9",
+      "+case=smoke +case2=record_error +case3=load_error +test=errors +seed=10",
+      "+case=random_b +seed=12 +gap=60 +stall=85"
     ]
   },
   "spec": "doc/plan.rst",

@@ -24,8 +24,10 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 read_rtl -top $top -include rtl {*}$boxes {*}$::env(SYNTH_RTL)
 set_reset_inputs $::env(SYNTH_RESETS)
 
-# SLVT cells are priced up so that they stay under a quarter of the cells.
-set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
+# SLVT cells are priced up so that they stay under a quarter of the cells. Paths aim at
+# 95% of the period, since the estimate otherwise spends all slack on small cells and
+# placement then shows its error as 15 to 30 ps misses on the multipliers.
+set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE) aim $::env(SYNTH_AIM)]
 link_design $top
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)

@@ -5,6 +5,7 @@ THREADS ?= 8
 SYNTHESIS = gatesyn tools/synth.tcl
 SYNTH_EFFORT ?= medium
 SYNTH_LEAK_PRICE ?= 0.3
+SYNTH_AIM ?= 0.95
 
 LAYOUT = laypnr -threads $(THREADS) -exit -no_init
 

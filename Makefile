@@ -21,13 +21,13 @@ include flow/tile/config.mk flow/top/config.mk
 define synth_rules
 $(B)/$(1)/synth.hash: FORCE
 	@$(STAMP) $$@ $(RTL) $($(1)_SDC) tools/synth.tcl tools/tools.mk flow/platform.mk \
-	    "$(DONT_USE_CELLS) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $($(1)_BLACKBOXES) $($(1)_RESETS)"
+	    "$(DONT_USE_CELLS) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(SYNTH_AIM) $($(1)_BLACKBOXES) $($(1)_RESETS)"
 
 $(B)/$(1)/synth/synth.v: $(B)/$(1)/synth.hash
 	@mkdir -p $(B)/$(1)/synth $(B)/$(1)/logs
 	SYNTH_TOP=$($(1)_TOP) SYNTH_OUT=$(B)/$(1)/synth SYNTH_SDC=$($(1)_SDC) \
 	SYNTH_RTL="$(RTL)" SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" SYNTH_RESETS="$($(1)_RESETS)" \
-	SYNTH_LIBS="$(SLOW_LIBS) $(SRAM_LIBS)" SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	SYNTH_LIBS="$(SLOW_LIBS) $(SRAM_LIBS)" SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_AIM=$(SYNTH_AIM) \
 	    $(SYNTHESIS) > $(B)/$(1)/logs/synth.log 2>&1 || (tail -20 $(B)/$(1)/logs/synth.log; exit 1)
 	touch $$@
 	python3 scripts/cell_report.py --top $($(1)_TOP) --lef $(CELL_LEFS) -- $$@ | tee $(B)/$(1)/synth/cells.rpt
@@ -86,11 +86,18 @@ $(B)/tile/abstract/dba_tile.lef $(B)/tile/abstract/dba_tile_ss.lib $(B)/tile/abs
 
 # pictures of the placed levels, by OpenROAD's own viewer
 $(B)/%/detail_place.png: $(B)/%/detail_place.odb
-	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(B)/$*/detail_place.def PICTURE=$@ MACRO_LEFS="$($*_MACRO_LEFS)" \
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(B)/$*/detail_place.def PICTURE=$@ PICTURE_WIDTH=1200 MACRO_LEFS="$($*_MACRO_LEFS)" \
 	    openroad -threads $(THREADS) -no_init -exit flow/picture.tcl > $(B)/$*/logs/picture.log 2>&1 \
 	    || (tail -20 $(B)/$*/logs/picture.log; exit 1)
 
 pictures: $(B)/tile/detail_place.png $(B)/top/detail_place.png
+
+# the README's small picture of the placed top, committed
+doc/images/dba_top_placed.png: $(B)/top/detail_place.odb
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(B)/top/detail_place.def PICTURE=$@ PICTURE_WIDTH=480 MACRO_LEFS="$(top_MACRO_LEFS)" \
+	    openroad -threads $(THREADS) -no_init -exit flow/picture.tcl > $(B)/top/logs/readme_picture.log 2>&1 \
+	    || (tail -20 $(B)/top/logs/readme_picture.log; exit 1)
 
 synth: $(B)/tile/synth/synth.v $(B)/top/synth/synth.v
 tile: $(B)/tile/timing.rpt

@@ -20,6 +20,14 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 if {$mode eq "shift"} {
     # The tester holds the scan enable high through a whole load and unload.
     set_case_analysis 1 [get_ports scan_en]
+} elseif {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
+    # Outside shift the tester holds the scan enable low. The layout flow reads this file
+    # without a mode and leaves it free, so that it repairs the shift paths as well.
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    # The scan enable changes only in shift, which times it at 10 ns. Without this the
+    # layout flow would buffer it to every scan flop at speed.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # drive and load

@@ -3,6 +3,11 @@
 source $::env(FLOW_DIR)/open.tcl
 
 estimate_parasitics -placement
+
+# Area that repair may spend for one percent of the period, set by the level
+if {[info exists area_per_period]} {
+    set_opt_config -area_per_period $area_per_period
+}
 repair_design
 repair_timing -setup
 detailed_placement

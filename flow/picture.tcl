@@ -11,4 +11,4 @@ set options {}
 foreach layer {M1 M2 M5 M6 M7 M8 M9 V1 V2 V4 V5 V6 V7 V8} {
     lappend options -display_option [list Layers/$layer false]
 }
-save_image -width 1200 {*}$options $::env(PICTURE)
+save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE)

@@ -12,7 +12,7 @@ export PLATFORM_DIR TECH_LEF RC_SCRIPT THREADS
 export CELL_LEFS DONT_USE_CELLS
 export SLOW_LIBS
 
-.PHONY: all synth tile top timing pictures ci bench check-design check-targets equivalence early clean-flow FORCE
+.PHONY: all synth tile top timing pictures ci model-check bench check-design check-targets equivalence early clean-flow FORCE
 all: timing
 
 include flow/tile/config.mk flow/top/config.mk
@@ -142,15 +142,23 @@ check-targets: check-targets-tile check-targets-top
 SIGNOFF_OUT = build/signoff-ci
 
 bench:
-	signoff run signoff/dba_top.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/bench
+	signoff run signoff/dba_top.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/bench
 
 early: $(B)/tile/detail_place.odb $(B)/top/detail_place.odb
 	signoff run signoff/dba_tile.toml --early $(B)/tile/detail_place.def -j 4 --out $(SIGNOFF_OUT)/early_tile
 	signoff run signoff/dba_top.toml --early $(B)/top/detail_place.def -j 4 --out $(SIGNOFF_OUT)/early_top
 
+# the model's own tests, and the committed cases against a fresh run of their generator
+model-check:
+	cd model && python3 -m unittest test_model
+	rm -rf $(B)/cases && mkdir -p $(B)/cases && cp -r model tests $(B)/cases/
+	cd $(B)/cases && python3 tests/gen_cases.py > /dev/null
+	diff -r tests/cases $(B)/cases/tests/cases
+
 # Every step runs, so that one failure does not hide the others, and any failure fails ci.
 ci:
 	status=0; \
+	$(MAKE) model-check || status=1; \
 	$(MAKE) bench || status=1; \
 	$(MAKE) check-design-tile || status=1; \
 	$(MAKE) equivalence || status=1; \

@@ -569,24 +569,44 @@ timing views give.
 Sizes and margins
 =================
 
+The plan's estimates came before any synthesis. The first synthesis at 889 ps gave half the tile's estimate,
+so the estimate and the tile core were corrected, and the lane count stays at 16.
+
 .. list-table:: Budgets
    :header-rows: 1
 
    * - Item
-     - Estimate
-     - Basis
+     - Plan
+     - Synthesized (r02)
+     - Placed (r02)
    * - Tile
-     - 24,000 cells, about 2,700 um2 of cells, 4,700 um2 core at 58%
-     - 0.11 um2 a cell
+     - 24,000 cells, 2,700 um2, 4,700 um2 core at 58%
+     - 12,480 cells, 1,694 um2, 1,655 flops
+     - 12,778 cells, 1,840 um2 in a 66.4 x 47.0 um core (59%)
    * - Top own logic
-     - 17,000 cells, about 3,000 um2
-     - about 3,200 flops in spines, distribution and broadcast, and hold buffers on the SRAM inputs
+     - 17,000 cells, about 3,000 um2, about 3,200 flops
+     - 14,513 cells, 2,397 um2, 5,755 flops
+     - 22,626 cells, 3,657 um2
    * - SRAMs
-     - 10 x 1,404 + 702 = 14,747 um2
-     - macro LEFs (16.72 x 84.0 um and 16.72 x 42.0 um)
+     - 10 x 1,404 + 702 = 14,747 um2 (16.72 x 84.0 um and 16.72 x 42.0 um)
+     -
+     -
    * - Die
      - about 320 x 228 um
-     - this floorplan at 52% top utilization
+     -
+     - 299.4 x 213.8 um at 54% top utilization
+
+The tile core is sized from the tile's cell area, with room for the scan flops, at 58%, and its height is
+chosen so that four tiles and three channels of about 4 um fill the height of the top's core.
+The top's core then holds the two tile columns, the memory column (two rows of 84 um SRAMs and the strip),
+the west channel of 34 um with the keep-out and the east channel, and its area follows from the top's own
+cells with scan and the SRAMs at 52%, plus the tiles and the keep-out, on a 1.4:1 outline.
+The strip between the rows is then 40.4 um, less than the observation bank's 42 um, so the bank is turned
+(R90) and lies along the strip with its pins facing the south row.
+
+The top places 8,100 more cells than it synthesizes, nearly all of them buffers that placement repair adds
+for long wires, slew and setup. The design as placed has 8 x 12,778 + 22,626 = 124,850 cells, against
+the 209,000 of the requirements' first estimate.
 
 Utilization of a level is its own placed cells and SRAM macros over its core, less the hardened tiles and the
 keep-out.

@@ -74,6 +74,6 @@ third of the tile's core is free.
      - 0.5%
 
 The tile's worst path is now the same multiplier with +42.6 ps. The top places 8,100 more cells than it
-synthesizes (5,230 buffers on 1,418 long wires and 3,973 from setup repair), which is still under its ceiling.
+synthesizes (5,230 buffers on 1,489 nets with long wires, slew or load, and 3,973 from setup repair), which is still under its ceiling.
 
 Not checked in this run: hold (-6.5 ps at SS before any hold repair), the FF corner, clock trees and routing.

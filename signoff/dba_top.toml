@@ -43,3 +43,8 @@ scheme = "reset"
 from = ["ring_rst_n"]
 modes = ["func"]
 reason = "the ring reset input is asynchronous and enters the two-flop reset synchronizer"
+
+[power]
+workload = "test=workload,case=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

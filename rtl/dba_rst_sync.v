@@ -17,6 +17,24 @@ module dba_rst_sync (
     end
 
     // Tester controls the reset directly
-    assign rst_out_n = test_mode ? rst_in_n : stage_2;
+    // The bypass is built of kit cells that synthesis keeps, so that test_mode
+    // low cuts the raw reset from the logic by case analysis. Merged into the
+    // gates behind it, the raw reset would reach every register in func mode.
+    wire normal_mode;
+
+    (* dont_touch = "true" *)
+    INVx1_ASAP7_75t_R u_mode_inverter (
+        .A (test_mode),
+        .Y (normal_mode)
+    );
+
+    (* dont_touch = "true" *)
+    AO22x1_ASAP7_75t_R u_bypass (
+        .A1 (test_mode),
+        .A2 (rst_in_n),
+        .B1 (normal_mode),
+        .B2 (stage_2),
+        .Y  (rst_out_n)
+    );
 
 endmodule

@@ -388,16 +388,18 @@ with no idle cycle between groups or rows.
      - every tap of a 3 x 3 layer; the two scale words at the start of the layer
    * - Observation bank
      - read ``y`` or ``x`` row ``y`` (8 words)
-     - once for each group, when the layer has a residual
+     - once for each row, when the layer has a residual; the tiles keep it for every group of the row
    * - Observation bank
      - write ``x`` row ``y`` (8 words)
      - after group 0 of each row, when the layer has the save flag
 
 The input and output buffers are different, so the feature banks never see a read and a write in one cycle.
-The observation bank can be asked for 16 accesses in a group of 9 cycles (a 1-to-16 layer with residual and
-save). The sequencer then inserts idle cycles at the group boundary until the accesses of the group have been
-made. A layer without residual or save never waits, so a 3 x 3 16-to-16 layer takes
-16 x 4 x 16 x 9 = 9,216 cycles plus the pipeline's fill, against the target of 9,300.
+The observation bank can be asked for 16 accesses in one row of 9 cycles (a 1-to-4 layer with residual and
+save). The sequencer then inserts idle cycles at the row boundary until the accesses of the row have been
+made, save writes first. A layer without residual or save never waits.
+A layer starts only when the previous layer's result and save writes have left the collector, so two layers
+never meet on a bank. A 3 x 3 16-to-16 layer therefore takes 16 x 4 x 16 x 9 = 9,216 cycles plus 22 for the
+pipeline's fill and drain, 9,238 in all, against the target of 9,300.
 
 The sequencer starts a layer only when its record is complete in a weight bank, and it takes kernel layers'
 weights from the kernel registers.

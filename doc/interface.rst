@@ -256,8 +256,9 @@ to registers of the collector.
 
 The tile takes ``op_*`` and ``wt_data`` of a tap in the same cycle.
 The ``cfg_*`` inputs are taken in the cycle of ``op_last`` and belong to the group that it ends.
-The residual register takes ``rsd_data`` when ``rsd_valid`` is 1; its value is used for the group whose
-``op_last`` comes next, and ``rsd_valid`` must come at least one cycle before that ``op_last``.
+The residual register takes ``rsd_data`` when ``rsd_valid`` is 1 and keeps it until the next ``rsd_valid``.
+Each ``op_last`` takes the register's value for its group, so ``rsd_valid`` must come at least one cycle
+before the first ``op_last`` that is to use it.
 After ``op_last`` in cycle ``T``, ``out_valid`` is 1 in four consecutive cycles ``T + L`` to ``T + L + 3``, for output
 channels 0 to 3 of the group in order, where ``L`` is the tile's fixed result latency (at most 9).
 A group lasts at least 9 cycles, so bursts never overlap.

@@ -146,6 +146,8 @@ module dba_top_tb;
     int load_case_taken = 0;
     int load_extra_taken = 0;
     longint last_case_load_cycle = 0;
+    bit last_case_load_last = 0;
+    longint load_offer_cycle = 0;
     bit load_blocked = 0;
 
     // Weight sender
@@ -179,9 +181,10 @@ module dba_top_tb;
     realtime pass_last_res_time = 0;
 
     // Ring master frames
-    logic [7:0] frame_header [0:3];
-    logic [7:0] frame_data [0:3];
-    logic [7:0] frame_reply [0:3];
+    localparam int FRAME_DEPTH = 8;
+    logic [7:0] frame_header [0:FRAME_DEPTH-1];
+    logic [7:0] frame_data [0:FRAME_DEPTH-1];
+    logic [7:0] frame_reply [0:FRAME_DEPTH-1];
 
     // Reporting
 
@@ -307,6 +310,13 @@ module dba_top_tb;
                         check_failed($sformatf("load beats %0d cycles apart, at most one every four cycles allowed",
                                                cycle - last_case_load_cycle));
                     end
+
+                    // Offered within the four cycles, so the load's rate of one beat every four cycles applies
+                    if (load_case_taken > 0 && !last_case_load_last && load_offer_cycle <= last_case_load_cycle + 3
+                        && cycle != last_case_load_cycle + 4) begin
+                        check_failed($sformatf("load beat %0d offered from cycle %0d taken %0d cycles after the beat before it, expected 4",
+                                               load_current_index, load_offer_cycle, cycle - last_case_load_cycle));
+                    end
                     if (load_blocked) begin
                         check_failed($sformatf("load beat %0d taken before the last result beat of the pixel tile before it",
                                                load_current_index));
@@ -322,6 +332,7 @@ module dba_top_tb;
                     end
                 end
                 last_case_load_cycle = cycle;
+                last_case_load_last = load_last;
                 load_case_taken++;
             end else begin
                 load_extra_taken++;
@@ -342,6 +353,7 @@ module dba_top_tb;
             load_last <= load_memory[load_next][128];
             load_current_case <= 1'b1;
             load_current_index <= load_next;
+            load_offer_cycle = cycle;
             load_next++;
         end else begin
             load_valid <= 1'b0;
@@ -885,6 +897,40 @@ module dba_top_tb;
         end
     endtask
 
+    // STATUS read back to back from the release of a core reset alone. The core reports config_wait
+    // until the ring node's replay has landed, and that takes a status crossing each way, so a read
+    // every other ring cycle must see it rise and then fall.
+    task automatic watch_config_wait();
+        bit seen;
+        int reads;
+        int first;
+        seen = 0;
+        reads = 0;
+        first = 0;
+        for (int frame = 0; frame < FRAME_DEPTH; frame++) begin
+            frame_header[frame] = {1'b0, 3'd0, ADDR_STATUS};
+            frame_data[frame] = 8'h00;
+        end
+        for (int batch = 0; batch < 12; batch++) begin
+            ring_send(FRAME_DEPTH);
+            for (int frame = 0; frame < FRAME_DEPTH; frame++) begin
+                reads++;
+                if (frame_reply[frame][5]) begin
+                    if (!seen) begin
+                        first = reads;
+                    end
+                    seen = 1;
+                end else if (seen) begin
+                    $display("check: STATUS.config_wait read as 1 after the core reset in back-to-back reads %0d to %0d (then %h)",
+                             first, reads - 1, frame_reply[frame]);
+                    return;
+                end
+            end
+        end
+        check_failed($sformatf("STATUS.config_wait %s in %0d back-to-back reads after a core reset",
+                               seen ? "never cleared" : "never read as 1", reads));
+    endtask
+
     // Releases ring_rst_n and waits out the 4 ring_clk cycles: the master's next byte is driven at the
     // falling edge after the fourth rising edge that follows the rise, 16.9 ns after it.
     task automatic release_ring_reset();
@@ -952,6 +998,7 @@ module dba_top_tb;
 
         // A second core reset while the readies are high
         assert_core_reset(1, 1);
+        watch_config_wait();
         recover_after_core_reset("after a core reset in the discarding state");
         check_ring_frames();
     endtask
@@ -1064,6 +1111,7 @@ module dba_top_tb;
                          wgt_current_index, long_record_start, long_record_end);
             end
         end
+        watch_config_wait();
         recover_after_core_reset({"after a core reset in ", where});
         restart(1);
     endtask
@@ -1106,6 +1154,24 @@ module dba_top_tb;
         $display("check: ring reset in mid-frame, ring_out_valid low during it, frame answered in the first allowed cycle");
     endtask
 
+    // Ring reset between pixel tiles with CTRL.separate_x set. Loads are offered from the end of the
+    // replay window, and they must already be y alone, so a late replay shows as a load error.
+    task automatic ring_reset_between_tiles();
+        if (info_memory[3] != 0) begin
+            check_failed({"case ", case_name, " sets CTRL"});
+            finish_bench();
+        end
+        configure(8'h01);
+        ring_idle(24);
+        @(negedge ring_clk);
+        ring_rst_n = 1'b0;
+        repeat (6) @(posedge ring_clk);
+        release_ring_reset();
+        wait_replay_window();
+        run_pass_at_once(tile_count, "pass offered 16 ring_clk cycles after a ring reset that returned CTRL to 0");
+        check_ctrl(8'h00, "after the ring reset between pixel tiles");
+    endtask
+
     task automatic scenario_ring_reset();
         configure(info_memory[3][7:0]);
         restart(1);
@@ -1118,6 +1184,7 @@ module dba_top_tb;
             configure(info_memory[3][7:0]);
         end
         run_pass_at_once(tile_count, "pass after the ring reset");
+        ring_reset_between_tiles();
 
         // Both resets together in mid-load act as power-up
         start_pass(tile_count);

@@ -75,8 +75,10 @@ module dba_feeder (
             assign read_address  = tap_read ? tap_address : result_address;
             assign write_request = collect_write | load_write[b];
             assign write_buffer  = collect_write & collect_buffer;
-            assign write_address = collect_write ? collect_address : {4'd0, load_row};
-            assign write_lanes   = collect_write ? collect_data[96*b +: 96] : load_data;
+            // Loads and results never meet, so the load's own flag picks the
+            // data and spares the collector's flag the fan-out of four spines.
+            assign write_address = load_write[b] ? {4'd0, load_row} : collect_address;
+            assign write_lanes   = load_write[b] ? load_data : collect_data[96*b +: 96];
 
             // Bank pins, edge -1
             reg       p_enable_pin;

@@ -395,7 +395,7 @@ module dba_seq (
 
     // Weight bank pins
     // The parser's write registers drive the bank it fills, and the read
-    // registers below drive the bank in use; the two are never the same bank.
+    // registers below drive the bank in use, which is never the same bank.
     reg [1:0] read_enable;
     reg [7:0] read_address;
 

@@ -29,11 +29,11 @@ module dba_wgt_rx (
 
     // Beats are taken into a register and parsed in the next cycle. A header
     // stops the stream for two cycles while it is decoded and the record's
-    // length is worked out, and a kernel
-    // record is then held until no layer is waiting or running, so that the
-    // running program keeps its kernel. Scale and weight beats are paired into
-    // 128-bit words of the weight bank that the sequencer is not using; the
-    // layer header goes into a register beside that bank.
+    // length is worked out, and a kernel record is then held until no layer
+    // is waiting or running, so that the running program keeps its kernel.
+    // Scale and weight beats are paired into 128-bit words of the weight bank
+    // that the sequencer is not using, and the layer header goes into a
+    // register beside that bank.
 
     localparam [2:0] PHASE_HEADER = 3'd0;
     localparam [2:0] PHASE_DECODE = 3'd1;

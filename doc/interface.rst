@@ -254,6 +254,9 @@ to registers of the collector.
      - 48
      - four results, pixel ``p`` in bits ``12p+11 : 12p``
 
+The tile registers ``rst_n`` once before using it, so it stays in reset for one cycle after ``rst_n`` rises,
+and a tap offered in that cycle is dropped. The top's sequencer issues no tap in the first cycles after a
+reset, because it waits for the configuration replay.
 The tile takes ``op_*`` and ``wt_data`` of a tap in the same cycle.
 The ``cfg_*`` inputs are taken in the cycle of ``op_last`` and belong to the group that it ends.
 The residual register takes ``rsd_data`` when ``rsd_valid`` is 1 and keeps it until the next ``rsd_valid``.

@@ -596,15 +596,17 @@ so the estimate and the tile core were corrected, and the lane count stays at 16
    * - Die
      - about 320 x 228 um
      -
-     - 299.4 x 213.8 um at 54% top utilization
+     - 303.2 x 216.5 um
 
 The tile core is sized from the tile's cell area, with room for the scan flops, at 58%, and its height is
 chosen so that four tiles and three channels of about 4 um fill the height of the top's core.
 The top's core then holds the two tile columns, the memory column (two rows of 84 um SRAMs and the strip),
 the west channel of 34 um with the keep-out and the east channel, and its area follows from the top's own
 cells with scan and the SRAMs at 52%, plus the tiles and the keep-out, on a 1.4:1 outline.
-The strip between the rows is then 40.4 um, less than the observation bank's 42 um, so the bank is turned
-(R90) and lies along the strip with its pins facing the south row.
+At 52% the strip between the rows would be 40.4 um, less than the observation bank's 42 um. Turned on its
+side (R90) the bank fits, but its M4 pins then lie in one row along its south edge, and the router found no
+clean access to them (run r11). The die is therefore made 2.7 um taller, and 1.4 times that wider, to hold the
+bank upright with its pins facing west.
 
 The top places 8,100 more cells than it synthesizes, nearly all of them buffers that placement repair adds
 for long wires, slew and setup. The design as placed has 8 x 12,778 + 22,626 = 124,850 cells, against

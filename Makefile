@@ -2,6 +2,7 @@
 
 include flow/platform.mk
 include tools/tools.mk
+-include scripts/checks.mk
 
 B = build/flow
 RTL = $(sort $(wildcard rtl/*.v rtl/*.sv))
@@ -10,9 +11,9 @@ STAMP = scripts/stamp
 export FLOW_DIR = flow
 export PLATFORM_DIR TECH_LEF RC_SCRIPT THREADS
 export CELL_LEFS DONT_USE_CELLS
-export SLOW_LIBS
+export SLOW_LIBS FAST_LIBS RCX_RULES
 
-.PHONY: all synth tile top timing pictures ci model-check bench check-design check-targets equivalence early clean-flow FORCE
+.PHONY: all synth tile top timing gds signoff signoff-tile signoff-top pictures ci model-check bench check-design check-targets equivalence early clean-flow FORCE
 all: timing
 
 include flow/tile/config.mk flow/top/config.mk
@@ -36,21 +37,25 @@ $(eval $(call synth_rules,tile))
 $(eval $(call synth_rules,top))
 
 # layout stages: each reads the previous database and writes its own
-STAGES = floorplan scan_swap global_place scan_stitch detail_place
+STAGES = floorplan scan_swap global_place scan_stitch detail_place cts global_route detail_route final
 previous_scan_swap = floorplan
 previous_global_place = scan_swap
 previous_scan_stitch = global_place
 previous_detail_place = scan_stitch
+previous_cts = detail_place
+previous_global_route = cts
+previous_detail_route = global_route
+previous_final = detail_route
 
 define stage_rules
 $(B)/$(1)/$(2).hash: FORCE $(if $(filter floorplan,$(2)),$(B)/$(1)/synth/synth.v $($(1)_MACRO_LEFS),$(B)/$(1)/$(previous_$(2)).odb)
 	@$(STAMP) $$@ $(if $(filter floorplan,$(2)),$(B)/$(1)/synth/synth.v flow/$(1)/floorplan.tcl flow/plan.tcl $($(1)_MACRO_LEFS) $($(1)_MACRO_LIBS),$(B)/$(1)/$(previous_$(2)).odb flow/$(2).tcl) \
-	    flow/open.tcl flow/$(1)/layers.tcl $(wildcard flow/$(1)/$(2).tcl) $($(1)_SDC) $($(1)_MACRO_LIBS)
+	    flow/open.tcl flow/$(1)/layers.tcl $(wildcard flow/$(1)/$(2).tcl) $($(1)_SDC) $($(1)_MACRO_LIBS) $($(1)_MACRO_LIBS_FAST)
 
 $(B)/$(1)/$(2).odb: $(B)/$(1)/$(2).hash
 	@mkdir -p $(B)/$(1)/logs
 	LEVEL=$($(1)_TOP) LEVEL_DIR=flow/$(1) STAGE=$(2) STAGE_DIR=$(B)/$(1) SDC=$($(1)_SDC) NETLIST=$(B)/$(1)/synth/synth.v \
-	MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)" \
+	MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)" MACRO_LIBS_FAST="$($(1)_MACRO_LIBS_FAST)" \
 	$(if $(filter floorplan,$(2)),,STAGE_IN=$(B)/$(1)/$(previous_$(2)).odb) \
 	    $(LAYOUT) $(if $(filter floorplan,$(2)),flow/$(1)/floorplan.tcl,flow/$(2).tcl) \
 	    > $(B)/$(1)/logs/$(2).log 2>&1 || (tail -30 $(B)/$(1)/logs/$(2).log; exit 1)
@@ -70,19 +75,38 @@ endef
 $(eval $(call timing_rules,tile))
 $(eval $(call timing_rules,top))
 
-# abstract of the placed tile for the top
-$(B)/tile/abstract.hash: FORCE $(B)/tile/detail_place.odb
-	@$(STAMP) $@ $(B)/tile/detail_place.odb flow/abstract.tcl flow/open.tcl flow/tile/layers.tcl $(tile_SDC)
+# abstract of the routed tile for the top
+$(B)/tile/abstract.hash: FORCE $(B)/tile/final.odb
+	@$(STAMP) $@ $(B)/tile/final.odb flow/abstract.tcl flow/open.tcl flow/tile/layers.tcl $(tile_SDC)
 
 $(B)/tile/abstract/dba_tile.lef $(B)/tile/abstract/dba_tile_ss.lib $(B)/tile/abstract/dba_tile_tt.lib $(B)/tile/abstract/dba_tile_ff.lib &: $(B)/tile/abstract.hash
 	@mkdir -p $(B)/tile/abstract
 	for name in ss tt ff; do \
 	    libs=$$(case $$name in ss) echo "$(SLOW_LIBS)";; tt) echo "$(TYPICAL_LIBS)";; ff) echo "$(FAST_LIBS)";; esac); \
 	    LEVEL=dba_tile LEVEL_DIR=flow/tile STAGE_DIR=$(B)/tile SDC=$(tile_SDC) MACRO_LEFS= MACRO_LIBS= \
-	    STAGE=abstract STAGE_IN=$(B)/tile/detail_place.odb CORNER=$$name CORNER_LIBS="$$libs" \
+	    STAGE=abstract STAGE_IN=$(B)/tile/final.odb CORNER=$$name CORNER_LIBS="$$libs" \
 	        $(LAYOUT) flow/abstract.tcl > $(B)/tile/logs/abstract_$$name.log 2>&1 \
 	        || { tail -30 $(B)/tile/logs/abstract_$$name.log; exit 1; }; \
 	done
+
+# GDS of each routed level, merged by KLayout with the platform's layer map; the fakerams
+# have no layout and stay as outlines
+define gds_rules
+$(B)/$(1)/final.gds: $(B)/$(1)/final.odb flow/gds.py $($(1)_MACRO_GDS)
+	klayout -zz -rd lyt=$(LAYER_TECH) -rd def_file=$(B)/$(1)/final.def -rd gds_out=$$@ \
+	    -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $($(1)_MACRO_LEFS))" \
+	    -rd gds_files="$(CELL_GDS) $($(1)_MACRO_GDS)" -rd allow_empty=fakeram_ \
+	    -r flow/gds.py > $(B)/$(1)/logs/gds.log 2>&1 || (tail -20 $(B)/$(1)/logs/gds.log; exit 1)
+endef
+$(eval $(call gds_rules,tile))
+$(eval $(call gds_rules,top))
+
+gds: $(B)/tile/final.gds $(B)/top/final.gds
+
+# Supply feed points under the SoC's bumps, for [power] sources in signoff/dba_top.toml
+$(B)/top/bumps.toml: $(B)/top/final.odb flow/bumps.tcl
+	STAGE_IN=$(B)/top/final.odb BUMPS_OUT=$@ $(LAYOUT) flow/bumps.tcl > $(B)/top/logs/bumps.log 2>&1 \
+	    || (tail -20 $(B)/top/logs/bumps.log; exit 1)
 
 # pictures of the placed levels, by OpenROAD's own viewer
 $(B)/%/detail_place.png: $(B)/%/detail_place.odb
@@ -147,6 +171,22 @@ bench:
 early: $(B)/tile/detail_place.odb $(B)/top/detail_place.odb
 	signoff run signoff/dba_tile.toml --early $(B)/tile/detail_place.def -j 4 --out $(SIGNOFF_OUT)/early_tile
 	signoff run signoff/dba_top.toml --early $(B)/top/detail_place.def -j 4 --out $(SIGNOFF_OUT)/early_top
+
+# Whole sign-off of every level from a clean build, one run at a time, then the project's
+# own checks
+signoff-tile: $(B)/tile/final.gds
+	signoff run signoff/dba_tile.toml -j 8
+
+signoff-top: $(B)/top/final.gds
+	signoff run signoff/dba_top.toml -j 8
+
+signoff: clean-flow
+	$(MAKE) gds
+	status=0; \
+	$(MAKE) signoff-tile || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -q own-checks > /dev/null 2>&1; if [ $$? -ne 2 ]; then $(MAKE) own-checks || status=1; fi; \
+	exit $$status
 
 # the model's own tests, and the committed cases against a fresh run of their generator
 model-check:

@@ -60,22 +60,24 @@ set result_in [get_ports res_ready]
 set result_out [get_ports {res_valid res_data[*] res_last}]
 set ring_in [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_out [get_ports {ring_out_valid ring_out_data[*]}]
-set core_control [get_ports {rst_n scan_en test_mode scan_in[*]}]
+set core_reset [get_ports rst_n]
+set core_control [get_ports {scan_en test_mode scan_in[*]}]
 set core_control [lsearch -all -inline -not -exact $core_control [get_ports {scan_in[16]}]]
 set core_scan_out [lsearch -all -inline -not -exact [get_ports {scan_out[*]}] [get_ports {scan_out[16]}]]
-set ring_control [get_ports {ring_rst_n scan_in[16]}]
+set ring_reset [get_ports ring_rst_n]
+set ring_control [get_ports {scan_in[16]}]
 set ring_scan_out [get_ports {scan_out[16]}]
 
 if {$mode eq "shift"} {
     set half 5000
-    set core_inputs [concat $load_in $weight_in $result_in $core_control]
+    set core_inputs [concat $load_in $weight_in $result_in $core_control $core_reset]
     set core_outputs [concat $load_out $weight_out $result_out $core_scan_out]
     set_input_delay {*}$core -max $half $core_inputs
     set_input_delay {*}$core -min 0 $core_inputs
     set_output_delay {*}$core -max $half $core_outputs
     set_output_delay {*}$core -min 0 $core_outputs
-    set_input_delay {*}$ring -max $half [concat $ring_in $ring_control]
-    set_input_delay {*}$ring -min 0 [concat $ring_in $ring_control]
+    set_input_delay {*}$ring -max $half [concat $ring_in $ring_control $ring_reset]
+    set_input_delay {*}$ring -min 0 [concat $ring_in $ring_control $ring_reset]
     set_output_delay {*}$ring -max $half [concat $ring_out $ring_scan_out]
     set_output_delay {*}$ring -min 0 [concat $ring_out $ring_scan_out]
 } else {
@@ -110,6 +112,14 @@ if {$mode eq "shift"} {
     set_output_delay {*}$core -min 0 $core_scan_out
     set_input_delay {*}$ring -max 2000 $ring_control
     set_input_delay {*}$ring -min 0 $ring_control
+
+    # The resets are asynchronous and bounded by set_max_delay -ignore_clock_latency below.
+    # Their port delays count from the clock edge itself: from the tree's mean arrival, the
+    # latency would stay in the bound and cost the reset half the period.
+    set_input_delay -clock clk -max 444.5 $core_reset
+    set_input_delay -clock clk -min 0 $core_reset
+    set_input_delay -clock ring_clk -max 2000 $ring_reset
+    set_input_delay -clock ring_clk -min 0 $ring_reset
     set_output_delay {*}$ring -max 2000 $ring_scan_out
     set_output_delay {*}$ring -min 0 $ring_scan_out
 }
@@ -137,10 +147,6 @@ if {$mode eq "func"} {
     set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n]
     # An asynchronous reset input has no hold relation to either clock.
     set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
-    # A raw reset reaches the stream outputs only through the test bypass of its
-    # synchronizer, which test_mode holds closed here. Synthesis merges the bypass into the
-    # ready and valid gates, so the case value alone does not cut these paths.
-    set_false_path -setup -from [get_ports {rst_n ring_rst_n}] -to [all_outputs]
 }
 
 # on-chip variation

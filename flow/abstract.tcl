@@ -1,4 +1,4 @@
-# Abstract and timing views of the placed tile
+# Abstract and timing views of the routed tile
 
 # One corner a session, since a model written with several corners loaded takes the slow
 # corner's clock to output.
@@ -19,10 +19,11 @@ foreach line [split $text \n] {
 }
 close $copy
 read_sdc $views_sdc
+set_propagated_clock [all_clocks]
 source $::env(RC_SCRIPT)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 if {$::env(CORNER) eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/abstract/dba_tile.lef
 }

@@ -8,6 +8,8 @@ estimate_parasitics -placement
 if {[info exists area_per_period]} {
     set_opt_config -area_per_period $area_per_period
 }
+# A buffer on every switching port keeps outside loads off the logic.
+buffer_ports
 repair_design
 repair_timing -setup
 detailed_placement

@@ -13,16 +13,38 @@ if {[info exists ::env(STAGE_IN)]} {
         read_lef $lef
     }
 }
-# The slow corner unless a stage names another
-set corner_libs [expr {[info exists ::env(CORNER_LIBS)] ? $::env(CORNER_LIBS) : $::env(SLOW_LIBS)}]
-foreach lib [concat $corner_libs $::env(MACRO_LIBS)] {
-    read_liberty $lib
+# From the clock tree on, repair sees the slow and the fast corner together. Other stages
+# take the slow corner unless they name another.
+set stage_corners [expr {$::env(STAGE) in {cts global_route detail_route eco} ? {ss ff} : {}}]
+if {[llength $stage_corners]} {
+    define_corners {*}$stage_corners
+    foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty -corner ss $lib
+    }
+    foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS_FAST)] {
+        read_liberty -corner ff $lib
+    }
+} else {
+    set corner_libs [expr {[info exists ::env(CORNER_LIBS)] ? $::env(CORNER_LIBS) : $::env(SLOW_LIBS)}]
+    set macro_libs [expr {[info exists ::env(CORNER_MACRO_LIBS)] ? $::env(CORNER_MACRO_LIBS) : $::env(MACRO_LIBS)}]
+    foreach lib [concat $corner_libs $macro_libs] {
+        read_liberty $lib
+    }
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Behind the tree the clocks are propagated, and the SDC's port budgets count from the
+# tree's mean arrival.
+set tree_stages {global_route detail_route eco final timing_routed abstract}
+if {$::env(STAGE) in $tree_stages} {
+    set ::clock_tree_built 1
+}
 if {[info exists ::env(STAGE_IN)] && ![info exists ::env(NO_SDC)]} {
     read_sdc $::env(SDC)
+    if {[info exists ::clock_tree_built]} {
+        set_propagated_clock [all_clocks]
+    }
     source $::env(RC_SCRIPT)
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }

@@ -26,3 +26,6 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*
 
 RC_SCRIPT = $(PLATFORM_DIR)/setRC.tcl
 RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+CELL_GDS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYER_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -103,20 +103,8 @@ dict for {clock chains} $chains_on {
         }
 
         set previous [[$block findBTerm $in_port] getNet]
-        foreach inst $order {
-            set scan_in [$inst findITerm SI]
-            $scan_in disconnect
-            $scan_in connect $previous
-            set output [$inst findITerm QN]
-            if {[$output getNet] eq "NULL"} {
-                set net [odb::dbNet_create $block "scan_[$inst getName]"]
-                $output connect $net
-            }
-            set previous [$output getNet]
-            incr stitched
-        }
-
-        # a hardened block's own chain follows the top's registers
+        # A hardened block's own chain comes first, so that its scan input stays on the port
+        # as in the RTL, and equivalence finds the block's pins as they were.
         if {[llength $through]} {
             lassign $through tile tile_in tile_out
             set tile_inst [$block findInst $tile]
@@ -128,6 +116,19 @@ dict for {clock chains} $chains_on {
                 $pin connect [odb::dbNet_create $block "scan_${tile}_$index"]
             }
             set previous [$pin getNet]
+        }
+
+        foreach inst $order {
+            set scan_in [$inst findITerm SI]
+            $scan_in disconnect
+            $scan_in connect $previous
+            set output [$inst findITerm QN]
+            if {[$output getNet] eq "NULL"} {
+                set net [odb::dbNet_create $block "scan_[$inst getName]"]
+                $output connect $net
+            }
+            set previous [$output getNet]
+            incr stitched
         }
 
         # The port's old driver, a tie cell, goes once it drives nothing else.

@@ -7,3 +7,17 @@ r02,deb570b,dba_tile,synthesis,,,,,,1694.2,12480,aim at 95% of the period
 r02,deb570b,dba_top,synthesis,,,,,,2396.5,14513,own cells
 r02,deb570b,dba_tile,detail_place,42.6,0.0,-6.5,,,1840.0,12778,scan_en setup false in the flow; loop +90.6
 r02,deb570b,dba_top,detail_place,61.5,0.0,-6.5,,,3656.5,22626,tile by its placed SS model
+r10,uncommitted,dba_tile,cts,27.6,0.0,10.1,,,,,ss setup; hold at FF (SS +27.4); tree 210-216 ps skew 5.8 ps
+r10,uncommitted,dba_tile,global_route,20.2,0.0,11.4,0,,,,hold at FF; overflow 0 beyond adjusted capacity
+r10,uncommitted,dba_tile,final,23.3,0.0,26.8,0,0,1936.0,13689,extracted SS; 0 router violations; SLVT 10.6%
+r11,uncommitted,dba_top,detail_route,,,,0,279,,,u_obank turned R90: pins along one edge; DRT-0073 then 279 violations
+r12,uncommitted,dba_top,global_route,-249.3,-7799.4,27.4,0,,,,rst_n delay from mean arrival inside set_max_delay -ignore_clock_latency
+r12,uncommitted,dba_top,global_route,38.0,0.0,12.0,0,,,,reset delays from the clock edge; u_obank upright; hold at FF
+r13,uncommitted,dba_tile,signoff,30.7,,5.4,,,1936.0,,whole run FAIL: lvs/drc gds cells (merge) port_buffers mutants record
+r14,uncommitted,dba_top,signoff,,,,,,,,only slack electrical clocks: slack and electrical pass; clock slew 130.9 ps at TT (SRAMs on leaves)
+r15,uncommitted,dba_tile,final,27.8,0.0,26.6,0,0,1928.8,13612,buffer_ports; extracted SS; FF hold +10.2 at global route
+r15,uncommitted,dba_top,final,60.1,0.0,34.8,0,0,4498.3,32943,SRAM clock buffers; extracted SS; FF hold +9.9 at global route
+r15,uncommitted,dba_tile,signoff,33.3,,9.5,0,0,1928.8,,whole run FAIL on mutants alone (bench); 25 checks pass
+r16,uncommitted,dba_top,signoff,67.7,,10.0,0,0,4498.3,32943,whole run FAIL: rtl/equiv inserted pattern; ir VSS 3.80%; levels (tile mutants); record
+r17,uncommitted,dba_tile,signoff,33.3,,9.5,0,0,1928.8,,whole run SIGNOFF PASS (26 checks); recorded
+r17,uncommitted,dba_top,signoff,,,,,,,,only rtl equiv power ir after r16 fixes: all pass; ir VDD 1.42% VSS 1.59%

@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
     } elseif {[string match fakeram_* $name]} {
         set cell_area [expr {$cell_area + $area}]
         lappend srams $inst
-    } elseif {![string match TAPCELL* $name] && ![string match FILLER* $name]} {
+    } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
         set cell_area [expr {$cell_area + $area}]
         incr cells
         if {[string match *_ASAP7_75t_SL $name]} {
@@ -115,21 +115,28 @@ foreach bterm [$block getBTerms] {
 if {[[$tech findLayer $top_signal_layer] getRoutingLevel] != [[$tech findLayer [lindex [split $signal_layers -] end]] getRoutingLevel]} {
     fail "signal layers $signal_layers do not end at $top_signal_layer"
 }
+set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+set decoder [odb::dbWireDecoder]
+set routed_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            set layer [$shape getTechLayer]
-            if {$layer ne "NULL" && [$layer getRoutingLevel] > [[$tech findLayer $top_signal_layer] getRoutingLevel]} {
-                fail "net [$net getName] is routed on [$layer getName]"
-                break
-            }
+    if {$wire eq "NULL"} {
+        continue
+    }
+    incr routed_nets
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+            fail "net [$net getName] is routed on [$layer getName]"
+            break
         }
     }
 }
+puts "routing: $routed_nets routed signal nets, none above $top_signal_layer unless listed"
 foreach net {VDD VSS} {
     set net [$block findNet $net]
     foreach bterm [$net getBTerms] {

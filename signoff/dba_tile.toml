@@ -4,7 +4,8 @@ design = "designs/dba_tile.json"
 
 [files]
 synth = "build/flow/tile/synth/synth.v"
-def = "build/flow/tile/detail_place.def"
+def = "build/flow/tile/final.def"
+gds = "build/flow/tile/final.gds"
 
 [[mode]]
 name = "func"
@@ -64,3 +65,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The tile alone, with bubbles inside groups and resets with taps offered during them
+[[extra_bench]]
+top = "dba_tile_tb"
+files = ["tb/dba_tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]

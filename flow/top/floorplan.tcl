@@ -60,6 +60,12 @@ set logic_area [expr {$cell_area + $flops * 5 * $site_width * $row_height}]
 set core_area [expr {8 * $tile_width * $tile_height + $keepout_size ** 2 + ($logic_area + $sram_area) / $top_utilization}]
 set margin [expr {2 * $core_margin}]
 set die_height [expr {($margin * ($die_aspect + 1) + sqrt(($margin * ($die_aspect + 1)) ** 2 - 4 * $die_aspect * ($margin ** 2 - $core_area))) / (2 * $die_aspect)}]
+# The strip between the memory rows must hold the observation bank upright: turned, its
+# pins lie in one row along an edge, and the router can't reach them.
+set strip_core [expr {2 * $sram_height + $obank_height + 2 * $macro_halo}]
+if {$die_height - $margin < $strip_core} {
+    set die_height [expr {$strip_core + $margin}]
+}
 set rows [expr {2 * int(ceil(($die_height - $margin) / $row_height / 2))}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + $margin}]
@@ -113,23 +119,13 @@ foreach {row y} [list N [expr {$core_top - $sram_height}] S $core_bottom] {
     }
     place_macro -macro_name [[dict get $banks wbank_[expr {$first / 2}]] getName] -location [list $x $y] -orientation R0
 }
-# The observation bank lies across the strip, with its pins facing the south row, when the
-# strip is too low to stand it upright.
+# The observation bank stands upright in the strip between the rows, pins west.
 set strip_bottom [expr {$core_bottom + $sram_height}]
 set strip_height [expr {$core_height - 2 * $sram_height}]
-if {$strip_height >= $obank_height + 2 * $macro_halo} {
-    set obank_orient R0
-    set obank_across $sram_width
-    set obank_up $obank_height
-} else {
-    set obank_orient R90
-    set obank_across $obank_height
-    set obank_up $sram_width
-}
 set memory_right [expr {$memory_left + 2 * $pair_width + 2 * $gap + $sram_width}]
-set obank_x [expr {floor(($memory_left + $memory_right - $obank_across) / 2 / $site_width) * $site_width}]
-set obank_y [expr {$strip_bottom + floor(($strip_height - $obank_up) / 2 / $row_height) * $row_height}]
-place_macro -macro_name [[dict get $banks obank] getName] -location [list $obank_x $obank_y] -orientation $obank_orient
+set obank_x [expr {floor(($memory_left + $memory_right - $sram_width) / 2 / $site_width) * $site_width}]
+set obank_y [expr {$strip_bottom + floor(($strip_height - $obank_height) / 2 / $row_height) * $row_height}]
+place_macro -macro_name [[dict get $banks obank] getName] -location [list $obank_x $obank_y] -orientation R0
 
 # The keep-out for the SoC's monitor sits in the west channel at the boundary of tiles 0
 # and 1, with no cells and no wires below M5.

@@ -1,5 +1,5 @@
 # dba_top scan chains
-# Chains 0 to 15 run through the top's core registers and then one tile chain each.
+# Chains 0 to 15 run through one tile chain each and then the top's core registers.
 # Chain 16 holds the ring node.
 set scan_chains {}
 for {set chain 0} {$chain < 16} {incr chain} {

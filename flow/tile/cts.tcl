@@ -1,0 +1,10 @@
+# dba_tile clock tree settings
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 20
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+set setup_margin 10
+# Hold inside the tile reads a few ps worse in flat timing than alone.
+set hold_margin 10

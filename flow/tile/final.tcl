@@ -1,0 +1,2 @@
+# dba_tile filler settings
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

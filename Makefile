@@ -166,7 +166,7 @@ check-targets: check-targets-tile check-targets-top
 SIGNOFF_OUT = build/signoff-ci
 
 bench:
-	signoff run signoff/dba_top.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/bench
+	signoff run signoff/dba_top.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/bench
 
 early: $(B)/tile/detail_place.odb $(B)/top/detail_place.odb
 	signoff run signoff/dba_tile.toml --early $(B)/tile/detail_place.def -j 4 --out $(SIGNOFF_OUT)/early_tile

@@ -1,0 +1,136 @@
+# The project's own checks: scan shift, known outputs after reset, flat timing, and the
+# targets that sign-off does not measure. They read the layout as it stands and never
+# rebuild it. Each fails on a miss and on anything that it cannot read.
+
+include tools/checks.mk
+
+checks_default_goal := $(.DEFAULT_GOAL)
+
+# Stage of the layout that the checks read, and its parasitics. A stage's own SPEF is taken
+# where the flow wrote one, else the checks extract or estimate theirs.
+CHECK_STAGE ?= final
+CHECK_FLOW = build/flow
+C = build/checks/$(CHECK_STAGE)
+CHECK_PROPAGATED = $(if $(filter cts global_route detail_route eco final,$(CHECK_STAGE)),1,0)
+tile_CHECK_SPEF ?= $(firstword $(wildcard $(CHECK_FLOW)/tile/$(CHECK_STAGE).spef) $(C)/tile/parasitics.spef)
+top_CHECK_SPEF ?= $(firstword $(wildcard $(CHECK_FLOW)/top/$(CHECK_STAGE).spef) $(C)/top/parasitics.spef)
+CHECK_SIGNOFF = build/signoff
+
+CHECK_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/dba_top.json'))['files']))")
+CHECK_CELLS = $(C)/../cells/asap7_cells.v scripts/check_scan_flop.v scripts/check_clock_gate.v
+CHECK_SRAMS = tb/cells/fakeram_256x128.v tb/cells/fakeram_256x64.v
+CHECK_NETLISTS = $(C)/tile/netlist.v $(C)/top/netlist.v
+
+.PHONY: own-checks scan-shift scan-shift-tile scan-shift-top reset-known reset-known-rtl reset-known-netlist
+.PHONY: flat-timing loop-slack slvt-share stage-targets ir-sum checks-always
+
+checks-always:
+
+# netlist with the scan ports, and parasitics
+$(C)/%/views.hash: checks-always
+	@test -f $(CHECK_FLOW)/$*/$(CHECK_STAGE).odb || { echo "FAIL no $(CHECK_FLOW)/$*/$(CHECK_STAGE).odb"; exit 1; }
+	@scripts/stamp $@ $(CHECK_FLOW)/$*/$(CHECK_STAGE).odb scripts/write_views.tcl
+
+$(C)/%/netlist.v $(C)/%/parasitics.spef: $(C)/%/views.hash
+	LEVEL=$($*_TOP) LEVEL_DIR=flow/$* STAGE=views STAGE_DIR=$(C)/$* SDC=$($*_SDC) \
+	MACRO_LIBS="$($*_MACRO_LIBS)" STAGE_IN=$(CHECK_FLOW)/$*/$(CHECK_STAGE).odb \
+	NETLIST_OUT=$(C)/$*/netlist.v SPEF_OUT=$(C)/$*/parasitics.spef \
+	    $(CHECK_LAYOUT) scripts/write_views.tcl > $(C)/$*/views.log 2>&1 || (tail -20 $(C)/$*/views.log; exit 1)
+
+$(C)/../cells/asap7_cells.v: scripts/cell_models.sh
+	scripts/cell_models.sh $@
+
+# scan shift through every chain, the tile's chains inside the top's
+$(C)/tile/chains.txt: $(C)/tile/views.hash scripts/scan_chains.tcl
+	LEVEL_DIR=flow/tile STAGE_IN=$(CHECK_FLOW)/tile/$(CHECK_STAGE).odb CHAINS_OUT=$@ \
+	    $(CHECK_LAYOUT) scripts/scan_chains.tcl > $(C)/tile/chains.log 2>&1 || (tail -20 $(C)/tile/chains.log; exit 1)
+
+$(C)/top/chains.txt: $(C)/top/views.hash $(C)/tile/chains.txt scripts/scan_chains.tcl
+	LEVEL_DIR=flow/top STAGE_IN=$(CHECK_FLOW)/top/$(CHECK_STAGE).odb THROUGH_CHAINS=$(C)/tile/chains.txt CHAINS_OUT=$@ \
+	    $(CHECK_LAYOUT) scripts/scan_chains.tcl > $(C)/top/chains.log 2>&1 || (tail -20 $(C)/top/chains.log; exit 1)
+
+scan-shift-tile: $(CHECK_CELLS) $(C)/tile/netlist.v $(C)/tile/chains.txt
+	$(CHECK_SIMULATION) $(CHECK_CELLS) $(C)/tile/netlist.v scripts/scan_chain_check.sv scripts/scan_tile_tb.sv \
+	    --top scan_tile_tb +chains=$(C)/tile/chains.txt > $(C)/tile/scan_shift.log 2>&1; \
+	    status=$$?; grep -E '^(chain|scan|ERROR)' $(C)/tile/scan_shift.log; test $$status -eq 0
+
+scan-shift-top: $(CHECK_CELLS) $(CHECK_NETLISTS) $(C)/top/chains.txt
+	$(CHECK_SIMULATION) $(CHECK_CELLS) $(CHECK_SRAMS) $(CHECK_NETLISTS) scripts/scan_chain_check.sv scripts/scan_top_tb.sv \
+	    --top scan_top_tb +chains=$(C)/top/chains.txt > $(C)/top/scan_shift.log 2>&1; \
+	    status=$$?; grep -E '^(chain|scan|ERROR)' $(C)/top/scan_shift.log; test $$status -eq 0
+
+scan-shift:
+	status=0; \
+	$(MAKE) --no-print-directory scan-shift-tile || status=1; \
+	$(MAKE) --no-print-directory scan-shift-top || status=1; \
+	exit $$status
+
+# no control output unknown after the resets, on the RTL and on the stage's netlists
+reset-known-rtl:
+	@mkdir -p build/checks/rtl
+	$(CHECK_SIMULATION) $(CHECK_RTL) $(wildcard tb/cells/*.v) scripts/reset_known_tb.sv \
+	    --top reset_known_tb > build/checks/rtl/reset_known.log 2>&1; \
+	    status=$$?; grep -E '^(checked|load_ready|scan_out|reset|ERROR|[0-9.]+ ns)' build/checks/rtl/reset_known.log; test $$status -eq 0
+
+reset-known-netlist: $(CHECK_CELLS) $(CHECK_NETLISTS)
+	$(CHECK_SIMULATION) $(CHECK_CELLS) $(CHECK_SRAMS) $(CHECK_NETLISTS) scripts/reset_known_tb.sv \
+	    --top reset_known_tb > $(C)/reset_known.log 2>&1; \
+	    status=$$?; grep -E '^(checked|load_ready|scan_out|reset|ERROR|[0-9.]+ ns)' $(C)/reset_known.log; test $$status -eq 0
+
+reset-known:
+	status=0; \
+	$(MAKE) --no-print-directory reset-known-rtl || status=1; \
+	$(MAKE) --no-print-directory reset-known-netlist || status=1; \
+	exit $$status
+
+# flat timing of the top with all eight tiles, each mode at SS and FF
+CHECK_RUNS = func_ss func_ff shift_ss shift_ff
+
+$(C)/flat/%.txt: $(CHECK_NETLISTS) $(tile_CHECK_SPEF) $(top_CHECK_SPEF) scripts/flat_timing.tcl flow/tile/timing.tcl constraints/dba_top.sdc
+	@mkdir -p $(C)/flat
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	CORNER_LIBS="$(if $(filter %_ss,$*),$(SLOW_LIBS),$(FAST_LIBS))" SRAM_LIBS="$(SRAM_LIBS)" SRAM_LEFS="$(SRAM_LEFS)" \
+	TILE_NETLIST=$(C)/tile/netlist.v TOP_NETLIST=$(C)/top/netlist.v TILE_SPEF=$(tile_CHECK_SPEF) TOP_SPEF=$(top_CHECK_SPEF) \
+	SDC=constraints/dba_top.sdc PROPAGATED=$(CHECK_PROPAGATED) REPORT=$(C)/flat/$*.txt \
+	    $(CHECK_LAYOUT) scripts/flat_timing.tcl > $(C)/flat/$*.log 2>&1 || (rm -f $@; tail -20 $(C)/flat/$*.log; exit 1)
+
+flat-timing: $(foreach run,$(CHECK_RUNS),$(C)/flat/$(run).txt)
+	tclsh scripts/check_flat.tcl timing $^
+
+# The report of the loop slack in each tile instance is handed over with the layout.
+loop-slack: $(C)/flat/func_ss.txt
+	tclsh scripts/check_flat.tcl loop $^ > $(C)/loop_slack.rpt; \
+	    status=$$?; cat $(C)/loop_slack.rpt; test $$status -eq 0
+
+# threshold shares, per tile and over the eight tiles and the top's own cells
+slvt-share: $(CHECK_NETLISTS)
+	tclsh scripts/check_slvt.tcl $(CHECK_NETLISTS)
+
+# floorplan and scan targets of the stage
+stage-targets-%:
+	@test -f $(CHECK_FLOW)/$*/$(CHECK_STAGE).odb || { echo "FAIL no $(CHECK_FLOW)/$*/$(CHECK_STAGE).odb"; exit 1; }
+	@mkdir -p $(C)/$*
+	LEVEL=$($*_TOP) LEVEL_DIR=flow/$* SCRIPTS_DIR=scripts STAGE_IN=$(CHECK_FLOW)/$*/$(CHECK_STAGE).odb \
+	    $(CHECK_LAYOUT) scripts/check_targets.tcl > $(C)/$*/targets.log 2>&1; \
+	    status=$$?; grep -E '^(FAIL|utilization|routing|chain|targets|Error)' $(C)/$*/targets.log; test $$status -eq 0
+
+stage-targets:
+	status=0; \
+	$(MAKE) --no-print-directory stage-targets-tile || status=1; \
+	$(MAKE) --no-print-directory stage-targets-top || status=1; \
+	exit $$status
+
+# static IR drop of a tile added to the top's, from the two levels' sign-off reports
+ir-sum:
+	tclsh scripts/check_ir_sum.tcl $(CHECK_SIGNOFF)/dba_tile/report.json $(CHECK_SIGNOFF)/dba_top/report.json
+
+# Every check runs, so that one miss does not hide the others.
+own-checks:
+	status=0; \
+	for check in scan-shift reset-known flat-timing loop-slack slvt-share stage-targets ir-sum; do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory $$check || { status=1; echo "== $$check: FAIL"; }; \
+	done; \
+	exit $$status
+
+.DEFAULT_GOAL := $(checks_default_goal)

@@ -1,0 +1,96 @@
+# Flat timing of dba_top with every tile instance, in one mode at one corner
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(SRAM_LEFS)] {
+    read_lef $lef
+}
+foreach lib [concat $::env(CORNER_LIBS) $::env(SRAM_LIBS)] {
+    read_liberty $lib
+}
+read_verilog $::env(TILE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design -hier dba_top
+
+set ::SIGNOFF_MODE $::env(MODE)
+if {$::env(PROPAGATED)} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(SDC)
+if {$::env(PROPAGATED)} {
+    set_propagated_clock [all_clocks]
+}
+
+# the top's parasitics, then the tile's once for each instance
+read_spef $::env(TOP_SPEF)
+set tiles {}
+foreach cell [get_cells u_tile_*] {
+    set name [get_full_name $cell]
+    if {[regexp {^u_tile_[0-7]$} $name]} {
+        lappend tiles $name
+    }
+}
+set tiles [lsort $tiles]
+if {[llength $tiles] != 8} {
+    error "found [llength $tiles] tile instances, not 8"
+}
+foreach tile $tiles {
+    read_spef -path $tile $::env(TILE_SPEF)
+}
+
+# Only drivers without loads may lack parasitics, such as unused SRAM read bits and carry
+# outputs. One with loads means that a SPEF missed its nets.
+utl::teeStringBegin
+report_parasitic_annotation -report_unannotated
+set annotation [utl::teeStringEnd]
+set unloaded 0
+foreach line [lrange [split $annotation \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        set pin [get_ports -quiet $name]
+    }
+    if {![llength $pin]} {
+        error "unannotated driver $name is neither pin nor port"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        error "driver $name has loads and no parasitics"
+    }
+    incr unloaded
+}
+puts "drivers without loads or parasitics: $unloaded"
+
+set report [open $::env(REPORT) w]
+set label "$::env(MODE) $::env(CORNER)"
+foreach {check side} {setup max hold min} {
+    set line [format "%s %s wns %.1f tns %.1f" $label $check [sta::worst_slack -$side] [sta::total_negative_slack -$side]]
+    puts $report $line
+    puts $line
+}
+
+# accumulate loop of each tile instance
+if {$::env(MODE) eq "func" && $::env(CORNER) eq "ss"} {
+    source flow/tile/timing.tcl
+    file delete $::env(REPORT).loop
+    foreach tile $tiles {
+        set loop [get_cells $tile/$loop_registers]
+        if {![llength $loop]} {
+            error "no accumulator register of $tile matches $loop_registers"
+        }
+        set paths [find_timing_paths -from $loop -to $loop -path_delay max]
+        if {![llength $paths]} {
+            error "no path through the accumulate loop of $tile"
+        }
+        set line [format "loop %s slack %.1f registers %d" $tile [sta::time_sta_ui [[lindex $paths 0] slack]] [llength $loop]]
+        puts $report $line
+        puts $line
+        report_checks -path_delay max -from $loop -to $loop -digits 1 >> $::env(REPORT).loop
+    }
+}
+close $report
+
+report_checks -path_delay max -group_path_count 5 -digits 1 > $::env(REPORT).paths
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $::env(REPORT).paths

@@ -111,11 +111,12 @@ dict for {clock chains} $chains_on {
             set pin [$tile_inst findITerm $tile_in]
             $pin disconnect
             $pin connect $previous
+            # The block's scan output takes a net of its own: left on the net that bears the
+            # port's name, it would share that name with the port's new driver.
             set pin [$tile_inst findITerm $tile_out]
-            if {[$pin getNet] eq "NULL"} {
-                $pin connect [odb::dbNet_create $block "scan_${tile}_$index"]
-            }
-            set previous [$pin getNet]
+            $pin disconnect
+            set previous [odb::dbNet_create $block "scan_${tile}_$index"]
+            $pin connect $previous
         }
 
         foreach inst $order {

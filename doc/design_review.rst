@@ -103,3 +103,32 @@ requirements, and rows DF-n from faults that our own work found.
      - The reset synchronizer samples ``rst_n`` as data, so the domain's reset asserts and releases on a clock
        edge, and the readies and valids are gated by that same registered reset.
      - bench assertion that ``load_ready``, ``wgt_ready`` and ``res_valid`` change only right after a clock edge
+   * - DF-1
+     - A ring write of ``CTRL`` during a pixel tile was missed when the next load's first beat came four cycles
+       after the last result beat, so a y-only load was framed as y then x.
+     - medium
+     - The working copy of ``separate_x`` is also taken on the edge where the next tile opens.
+     - bench run ``test=config``
+   * - DF-2
+     - Synthesis merged the reset synchronizers' test bypass into the gates behind it, so with ``test_mode``
+       low the raw resets still reached the tiles, the clock-gate enables and the readies.
+     - medium
+     - The bypass is built of kit cells that synthesis keeps, so case analysis cuts it.
+     - sign-off crossings check at the top
+   * - DF-3
+     - Turned on its side to fit the strip, the observation bank's pins lay in one row that the router could
+       not reach.
+     - medium
+     - The die is 2.7 um taller and the bank stands upright.
+     - routing of the top (run r11)
+   * - DF-4
+     - The tile registers its reset, so a tap in the first cycle after ``rst_n`` rises is dropped.
+     - low
+     - Stated in the interface; the top issues no tap until the configuration replay has landed.
+     - tile testbench, which offers taps during and right after resets
+   * - DF-5
+     - The top's sequencer never leaves a gap inside a group, so the tile's hold on bubbles and its resets
+       could not be tested from the top.
+     - low
+     - A testbench of the tile alone drives bubbles, saturation in every lane and resets with taps offered.
+     - tile's mutant check with that bench (27 of 30, 17 of 20)

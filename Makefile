@@ -13,7 +13,7 @@ export PLATFORM_DIR TECH_LEF RC_SCRIPT THREADS
 export CELL_LEFS DONT_USE_CELLS
 export SLOW_LIBS FAST_LIBS RCX_RULES
 
-.PHONY: all synth tile top timing gds signoff signoff-tile signoff-top pictures ci model-check bench check-design check-targets equivalence early clean-flow FORCE
+.PHONY: all synth tile top timing gds handoff signoff signoff-tile signoff-top pictures ci model-check bench check-design check-targets equivalence early clean-flow FORCE
 all: timing
 
 include flow/tile/config.mk flow/top/config.mk
@@ -84,10 +84,38 @@ $(B)/tile/abstract/dba_tile.lef $(B)/tile/abstract/dba_tile_ss.lib $(B)/tile/abs
 	for name in ss tt ff; do \
 	    libs=$$(case $$name in ss) echo "$(SLOW_LIBS)";; tt) echo "$(TYPICAL_LIBS)";; ff) echo "$(FAST_LIBS)";; esac); \
 	    LEVEL=dba_tile LEVEL_DIR=flow/tile STAGE_DIR=$(B)/tile SDC=$(tile_SDC) MACRO_LEFS= MACRO_LIBS= \
-	    STAGE=abstract STAGE_IN=$(B)/tile/final.odb CORNER=$$name CORNER_LIBS="$$libs" \
+	    STAGE=abstract STAGE_IN=$(B)/tile/final.odb CORNER=$$name CORNER_LIBS="$$libs" VIEWS_DIR=$(B)/tile/abstract HANDOFF=1 \
 	        $(LAYOUT) flow/abstract.tcl > $(B)/tile/logs/abstract_$$name.log 2>&1 \
 	        || { tail -30 $(B)/tile/logs/abstract_$$name.log; exit 1; }; \
 	done
+
+# Hand-off views of the routed top: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC,
+# with the tile's own views beside them. The SRAMs' Liberty is typical only, so every corner
+# reads the same SRAM view.
+H = build/handoff
+$(H)/dba_top.hash: FORCE $(B)/top/final.odb $(B)/tile/abstract/dba_tile_ss.lib
+	@$(STAMP) $@ $(B)/top/final.odb flow/abstract.tcl flow/open.tcl flow/top/layers.tcl $(top_SDC) \
+	    $(B)/tile/abstract/dba_tile_ss.lib $(B)/tile/abstract/dba_tile_tt.lib $(B)/tile/abstract/dba_tile_ff.lib
+
+$(H)/dba_top.lef $(H)/dba_top_ss.lib $(H)/dba_top_tt.lib $(H)/dba_top_ff.lib $(H)/dba_top.v $(H)/dba_top.spef &: $(H)/dba_top.hash
+	@mkdir -p $(H) $(B)/top/logs
+	for name in ss tt ff; do \
+	    libs=$$(case $$name in ss) echo "$(SLOW_LIBS)";; tt) echo "$(TYPICAL_LIBS)";; ff) echo "$(FAST_LIBS)";; esac); \
+	    LEVEL=dba_top LEVEL_DIR=flow/top STAGE_DIR=$(B)/top SDC=$(top_SDC) MACRO_LEFS="$(top_MACRO_LEFS)" MACRO_LIBS= \
+	    STAGE=abstract STAGE_IN=$(B)/top/final.odb CORNER=$$name CORNER_LIBS="$$libs" \
+	    CORNER_MACRO_LIBS="$(SRAM_LIBS) $(B)/tile/abstract/dba_tile_$$name.lib" VIEWS_DIR=$(H) HANDOFF=1 \
+	        $(LAYOUT) flow/abstract.tcl > $(B)/top/logs/handoff_$$name.log 2>&1 \
+	        || { tail -30 $(B)/top/logs/handoff_$$name.log; exit 1; }; \
+	done
+
+handoff: $(H)/dba_top.lef $(B)/top/final.gds $(B)/tile/final.gds $(B)/tile/abstract/dba_tile_ss.lib
+	cp $(B)/top/final.gds $(H)/dba_top.gds
+	cp $(top_SDC) $(H)/dba_top.sdc
+	cp $(B)/tile/final.gds $(H)/dba_tile.gds
+	cp $(tile_SDC) $(H)/dba_tile.sdc
+	cp $(B)/tile/abstract/dba_tile.lef $(B)/tile/abstract/dba_tile_ss.lib $(B)/tile/abstract/dba_tile_tt.lib \
+	    $(B)/tile/abstract/dba_tile_ff.lib $(B)/tile/abstract/dba_tile.v $(B)/tile/abstract/dba_tile.spef $(H)/
+	ls $(H)
 
 # GDS of each routed level, merged by KLayout with the platform's layer map; the fakerams
 # have no layout and stay as outlines
@@ -122,6 +150,19 @@ doc/images/dba_top_placed.png: $(B)/top/detail_place.odb
 	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(B)/top/detail_place.def PICTURE=$@ PICTURE_WIDTH=480 MACRO_LEFS="$(top_MACRO_LEFS)" \
 	    openroad -threads $(THREADS) -no_init -exit flow/picture.tcl > $(B)/top/logs/readme_picture.log 2>&1 \
 	    || (tail -20 $(B)/top/logs/readme_picture.log; exit 1)
+
+# the README's pictures of the routed levels, signal layers only (no M1 rails, no M8 and M9 mesh),
+# committed
+define final_picture_rules
+doc/images/dba_$(1)_final.png: $(B)/$(1)/final.odb flow/picture.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(B)/$(1)/final.def PICTURE=$$@ PICTURE_WIDTH=640 \
+	PICTURE_HIDE="M1 M8 M9 V7 V8" MACRO_LEFS="$($(1)_MACRO_LEFS)" \
+	    openroad -threads $(THREADS) -no_init -exit flow/picture.tcl > $(B)/$(1)/logs/final_picture.log 2>&1 \
+	    || (tail -20 $(B)/$(1)/logs/final_picture.log; exit 1)
+endef
+$(eval $(call final_picture_rules,tile))
+$(eval $(call final_picture_rules,top))
 
 synth: $(B)/tile/synth/synth.v $(B)/top/synth/synth.v
 tile: $(B)/tile/timing.rpt
@@ -181,7 +222,7 @@ signoff-top: $(B)/top/final.gds
 	signoff run signoff/dba_top.toml -j 8
 
 signoff: clean-flow
-	$(MAKE) gds
+	$(MAKE) gds handoff
 	status=0; \
 	$(MAKE) signoff-tile || status=1; \
 	$(MAKE) signoff-top || status=1; \

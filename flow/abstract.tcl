@@ -1,16 +1,18 @@
-# Abstract and timing views of the routed tile
+# Abstract and timing views of a routed level, with its netlist and parasitics on request
 
 # One corner a session, since a model written with several corners loaded takes the slow
 # corner's clock to output.
 
 set ::env(NO_SDC) 1
 source $::env(FLOW_DIR)/open.tcl
+set level $::env(LEVEL)
+set views $::env(VIEWS_DIR)
 
-# The port drivers are the top's own cells, which would be counted twice into every arc.
+# The port drivers are the parent's own cells, which would be counted twice into every arc.
 set source [open $::env(SDC)]
 set text [read $source]
 close $source
-set views_sdc $::env(STAGE_DIR)/abstract/views.sdc
+set views_sdc $views/views.sdc
 set copy [open $views_sdc w]
 foreach line [split $text \n] {
     if {![string match set_driving_cell* [string trim $line]]} {
@@ -25,6 +27,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 if {$::env(CORNER) eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/abstract/dba_tile.lef
+    write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
-write_timing_model -library_name dba_tile_$::env(CORNER) $::env(STAGE_DIR)/abstract/dba_tile_$::env(CORNER).lib
+write_timing_model -library_name ${level}_$::env(CORNER) $views/${level}_$::env(CORNER).lib
+
+# netlist without taps and fillers, and the extracted parasitics, for the hand-off
+if {[info exists ::env(HANDOFF)] && $::env(CORNER) eq "ss"} {
+    write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $views/$level.v
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $views/$level.spef
+}

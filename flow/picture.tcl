@@ -1,4 +1,4 @@
-# Picture of a placed level, drawn by OpenROAD's viewer from the stage's DEF
+# Picture of a level, drawn by OpenROAD's viewer from a stage's DEF
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
@@ -6,9 +6,13 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(STAGE_DEF)
 
-# cells and macros, without the power grid
+# Layers left out: by default the power grid and the lower metals, which hide the cells
+set hidden {M1 M2 M5 M6 M7 M8 M9 V1 V2 V4 V5 V6 V7 V8}
+if {[info exists ::env(PICTURE_HIDE)]} {
+    set hidden $::env(PICTURE_HIDE)
+}
 set options {}
-foreach layer {M1 M2 M5 M6 M7 M8 M9 V1 V2 V4 V5 V6 V7 V8} {
+foreach layer $hidden {
     lappend options -display_option [list Layers/$layer false]
 }
 save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE)

@@ -144,13 +144,6 @@ $(B)/%/detail_place.png: $(B)/%/detail_place.odb
 
 pictures: $(B)/tile/detail_place.png $(B)/top/detail_place.png
 
-# the README's small picture of the placed top, committed
-doc/images/dba_top_placed.png: $(B)/top/detail_place.odb
-	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(B)/top/detail_place.def PICTURE=$@ PICTURE_WIDTH=480 MACRO_LEFS="$(top_MACRO_LEFS)" \
-	    openroad -threads $(THREADS) -no_init -exit flow/picture.tcl > $(B)/top/logs/readme_picture.log 2>&1 \
-	    || (tail -20 $(B)/top/logs/readme_picture.log; exit 1)
-
 # the README's pictures of the routed levels, signal layers only (no M1 rails, no M8 and M9 mesh),
 # committed
 define final_picture_rules

@@ -21,3 +21,5 @@ r15,uncommitted,dba_tile,signoff,33.3,,9.5,0,0,1928.8,,whole run FAIL on mutants
 r16,uncommitted,dba_top,signoff,67.7,,10.0,0,0,4498.3,32943,whole run FAIL: rtl/equiv inserted pattern; ir VSS 3.80%; levels (tile mutants); record
 r17,uncommitted,dba_tile,signoff,33.3,,9.5,0,0,1928.8,,whole run SIGNOFF PASS (26 checks); recorded
 r17,uncommitted,dba_top,signoff,,,,,,,,only rtl equiv power ir after r16 fixes: all pass; ir VDD 1.42% VSS 1.59%
+r19,67b6048,dba_tile,signoff,33.3,,9.5,0,0,1928.8,13612,clean rebuild on a new machine; whole run SIGNOFF PASS (26 checks); recorded
+r19,67b6048,dba_top,signoff,52.5,,10.5,0,0,4417.3,31846,clean rebuild; tile scan outputs on nets of their own; whole run FAIL on record alone then SIGNOFF PASS (29 checks); recorded

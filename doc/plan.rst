@@ -599,7 +599,8 @@ so the estimate and the tile core were corrected, and the lane count stays at 16
      - 303.2 x 216.5 um
 
 The tile core is sized from the tile's cell area, with room for the scan flops, at 58%, and its height is
-chosen so that four tiles and three channels of about 4 um fill the height of the top's core.
+chosen so that four tiles and three channels (5.1 um in the final floorplan) fill the height of the top's
+core.
 The top's core then holds the two tile columns, the memory column (two rows of 84 um SRAMs and the strip),
 the west channel of 34 um with the keep-out and the east channel, and its area follows from the top's own
 cells with scan and the SRAMs at 52%, plus the tiles and the keep-out, on a 1.4:1 outline.
@@ -624,3 +625,39 @@ The memory rows draw about 4 W/mm2, twice the die's average, so the memory colum
 The accumulate loop (24-bit add, overflow select and clear) must keep 40 ps of setup slack at SS in every tile
 instance, with no timing exception, because the SoC holds that margin for aging.
 The lane computes the overflow in parallel with the sum and decodes the clear a cycle early.
+
+The static IR-drop figures rest on the SoC's supply landing on the top's M9 straps through 16 um bumps on a
+25 um checkerboard, so that the bumps of each rail lie 50 um apart along a row. The analysis feeds each rail
+only at those footprints.
+
+RTL freeze
+==========
+
+The RTL is frozen at the commit that declares it in the project's history (named in the README), with the
+figures below. They come from the clean build of run r19, whose RTL is the frozen RTL, and in which both
+levels signed off. After freeze an RTL change needs a reason from a report, a review or a failing test, written
+in its commit and in ``runs/``.
+
+.. list-table:: Frozen sizes
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Synthesized area (um2)
+     - Die (um)
+     - Utilization, plan's definition
+   * - ``dba_tile``
+     - 12,344
+     - 1,686.4
+     - 68.526 x 49.140
+     - 58% sized, 61.9% routed
+   * - ``dba_top`` (own cells)
+     - 14,678
+     - 2,431.3
+     - 303.156 x 216.540 (1.400:1)
+     - 52% sized, 53.9% routed
+
+The top's outline comes from the synthesized areas at 52% (own cells with scan and the SRAMs over the core
+less the tiles and the keep-out), raised to hold the observation bank upright, and the tile's from its cell
+area at 58%. These outlines are the ones to lock.
+

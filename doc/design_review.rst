@@ -132,3 +132,10 @@ requirements, and rows DF-n from faults that our own work found.
      - low
      - A testbench of the tile alone drives bubbles, saturation in every lane and resets with taps offered.
      - tile's mutant check with that bench (27 of 30, 17 of 20)
+   * - DF-6
+     - Scan stitching left each tile's scan output on the net that bears the top's scan port name, after the
+       port had moved to the chain's last flop, so the flat layout read two drivers on ``scan_out[0]`` to
+       ``scan_out[15]``.
+     - low
+     - The tile's scan output gets a net of its own, and the port's old net is removed once empty.
+     - sign-off structure check of the top (run r19), and the scan shift check through every chain

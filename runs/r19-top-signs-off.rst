@@ -64,13 +64,45 @@ Every own check passed (scan shift through the tile's two chains and the top's s
 after reset on the RTL and on both final netlists, flat timing, loop slack, SLVT share, utilization and
 floorplan targets, and the IR sum).
 
+Mutant survivors of the tile
+============================
+
+The tile's whole run caught 27 of 30 and 17 of 20 mutants with the top's bench and the tile's own bench
+together. We worked through each survivor from the RTL; none was simulated by hand, and none was proved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Why no run sees it
+   * - 9, 111
+     - an accumulate or hold clock gate no longer opens during reset
+     - the registers behind those gates have no reset value that is ever read: the next group's first tap
+       clears the accumulator, and a hold register is written before it is issued
+   * - 26, 30
+     - ``tap_valid_4`` or ``tap_valid_5`` keeps its value through a reset
+     - ``tap_last`` is still cleared, so a stale tap changes only an accumulator that the next group's first
+       tap clears
+   * - 104
+     - a product register's clock gate is always open
+     - the operand and weight registers behind it are gated too and hold their values, so the extra edges
+       load the same product again
+   * - 105
+     - channel 0's hold register loads on every edge
+     - the issue of a group starts on the edge after ``tap_last_6``, and outside an issue the register is
+       not read before ``tap_last_6`` writes it again
+
 Estimates and what was not run
 ==============================
 
 The SRAM views are typical only, so every path that touches an SRAM, and the power and IR figures,
 are estimates. The top is timed against the tile's Liberty views, and the flat figures above come from
 the own check, not from sign-off. ASAP7 has no LVS deck, so sign-off traced the GDS's metal to the cells'
-pins and extracted no devices. The DRC deck ran on 137 of the top's 682 windows, the draw of this run.
+pins and extracted no devices. The DRC deck ran on 137 of the top's 682 windows in the whole run. Four
+more draws (``signoff run signoff/dba_top.toml --only drc --seed N`` for N of 2 to 5, each with its own
+``--out``) passed on 137 windows each; the draws can overlap, so the share of the die that was checked is
+not known.
 No ``--release`` run was made. At a release the tile's mutants count the top's bench alone, which catches
 80% of all and 55% of the control mutants (bars 85% and 70%), because the tile's own bench, which drives
 bubbles and resets with taps offered, then no longer counts.

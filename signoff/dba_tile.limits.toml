@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline fixed at RTL freeze: 68.526 x 49.140 um from 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3368

@@ -76,3 +76,8 @@ load_ff = 5.0
 figure = "layer_cycles_at_16_lanes"
 value = "bench_layer_cycles * bench_lanes / 16"
 max = 9300
+
+# Outline fixed at RTL freeze: 303.156 x 216.540 um (1.4:1, wide east-west) from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 65646

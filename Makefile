@@ -201,6 +201,7 @@ SIGNOFF_OUT = build/signoff-ci
 
 bench:
 	signoff run signoff/dba_top.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/bench
+	signoff run signoff/dba_tile.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/bench_tile
 
 early: $(B)/tile/detail_place.odb $(B)/top/detail_place.odb
 	signoff run signoff/dba_tile.toml --early $(B)/tile/detail_place.def -j 4 --out $(SIGNOFF_OUT)/early_tile
@@ -228,6 +229,8 @@ model-check:
 	rm -rf $(B)/cases && mkdir -p $(B)/cases && cp -r model tests $(B)/cases/
 	cd $(B)/cases && python3 tests/gen_cases.py > /dev/null
 	diff -r tests/cases $(B)/cases/tests/cases
+	cd $(B)/cases && python3 tests/tile/gen_tile_vectors.py > /dev/null
+	diff -r tests/tile $(B)/cases/tests/tile
 
 # Every step runs, so that one failure does not hide the others, and any failure fails ci.
 ci:

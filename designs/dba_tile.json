@@ -20,45 +20,22 @@
     "sync": true
   },
   "bench": {
-    "top": "dba_top_tb",
+    "top": "dba_tile_tb",
     "files": [
-      "rtl/dba_top.v",
-      "rtl/dba_load_rx.v",
-      "rtl/dba_wgt_rx.v",
-      "rtl/dba_seq.v",
-      "rtl/dba_feeder.v",
-      "rtl/dba_wbcast.v",
-      "rtl/dba_collect.v",
-      "rtl/dba_res_tx.v",
-      "rtl/dba_ring_node.v",
-      "rtl/dba_handshake_sender.v",
-      "rtl/dba_handshake_receiver.v",
-      "rtl/dba_rst_sync.v",
-      "rtl/dba_sync.v",
-      "rtl/dba_sram_256x128.v",
-      "rtl/dba_sram_256x64.v",
-      "tb/dba_top_tb.sv"
+      "tb/dba_tile_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/tile"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload +case=workload",
-      "+case=smoke +seed=1",
-      "+case=random_a +seed=2",
-      "+case=random_b +test=reset_load +seed=3",
-      "+case=random_c +test=reset_record +seed=4",
-      "+case=dr2_boundary +test=reset_result +seed=5",
-      "+case=dr3_flat +test=ring_reset +seed=6",
-      "+case=dr4_motion +test=kernel_hold +seed=7",
-      "+case=dr5_two_tiles +seed=8 +wgt_after=64",
-      "+case=separate_x +case2=smoke +test=config +seed=9",
-      "+case=smoke +case2=record_error +case3=load_error +test=errors +seed=10",
-      "+case=random_b +seed=12 +gap=60 +stall=85"
+      "+test=workload",
+      "+test=corners",
+      "+seed=1",
+      "+seed=2",
+      "+seed=3"
     ]
   },
   "spec": "doc/plan.rst",

@@ -53,21 +53,14 @@ output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# The top's SRAMs appear in the bench that tests the tile where it stands
-[[macro]]
-name = "fakeram_256x128"
-
-[[macro]]
-name = "fakeram_256x64"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# The tile alone, with bubbles inside groups and resets with taps offered during them
-[[extra_bench]]
-top = "dba_tile_tb"
-files = ["tb/dba_tile_tb.sv"]
-plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+# Power over the workload run, from its first tap to its last result
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

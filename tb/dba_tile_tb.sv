@@ -3,11 +3,6 @@
 
 module dba_tile_tb;
 
-    // We issue groups of random length with bubbles, random settings and residuals, and saturating
-    // groups that pull one chosen lane back from the limit to a small value. A reference in the bench
-    // follows every tap, and each group's results must come at exactly T + L + j for the L measured on
-    // the first group. Core resets fall in mid-traffic, with taps offered while they last.
-
     localparam int CHANNELS = 4;
     localparam int PIXELS = 4;
     localparam int LANES = CHANNELS * PIXELS;
@@ -76,6 +71,8 @@ module dba_tile_tb;
     );
 
     // Run settings
+    string test_name = "random";
+    string vector_folder = "tests/tile";
     int seed = 1;
     int traffic_cycles = 30000;
     int reset_min_gap = 400;
@@ -87,6 +84,11 @@ module dba_tile_tb;
     int latency = 0;
     bit [1:0] reset_history = 2'b00;
     bit traffic_done = 0;
+    bit vector_mode = 0;
+    int first_tap_cycle = -1;
+    realtime first_tap_time = 0;
+    int last_result_cycle = 0;
+    realtime last_result_time = 0;
 
     // Reporting
 
@@ -410,10 +412,15 @@ module dba_tile_tb;
         if (offset >= CHANNELS - 1) begin
             count_group(expected_queue[0]);
             expected_queue.pop_front();
+            last_result_cycle = cycle;
+            last_result_time = $realtime;
         end
     endfunction
 
-    // Generator state
+    // Random traffic
+    // Groups of random length with bubbles, random settings and residuals, and saturating groups that
+    // pull one chosen lane back from the limit to a small value, so that a wrong clamp shows in the result.
+    // Core resets fall in mid-traffic, with taps offered while they last.
     bit group_active = 0;
     int gap_left = 0;
     int group_kind = KIND_RANDOM;
@@ -664,6 +671,146 @@ module dba_tile_tb;
         end
     endfunction
 
+    // Vector runs
+    // Each cycle line of the file drives the inputs of one cycle, and the lines before it give the
+    // settings, a residual load and the model's results for a group that it ends.
+    int vector_file = 0;
+    int vector_line = 0;
+    int vector_cycles = 0;
+    int vector_groups = 0;
+    bit results_pending = 0;
+    logic [4*48-1:0] pending_results = '0;
+
+    function automatic void vector_failed(input string message);
+        check_failed($sformatf("%s.txt line %0d: %s", test_name, vector_line, message));
+        traffic_done = 1;
+    endfunction
+
+    function automatic void open_vectors();
+        string path;
+        path = {vector_folder, "/", test_name, ".txt"};
+        vector_file = $fopen(path, "r");
+        if (vector_file == 0) begin
+            check_failed({"cannot read ", path});
+            finish_bench();
+        end
+    endfunction
+
+    // %h also takes x and z digits, so each field is checked for plain hex first
+    function automatic bit plain_hex(input string text, input int from);
+        byte character;
+        for (int i = from; i < text.len(); i++) begin
+            character = text[i];
+            if (!(character inside {" ", ["0":"9"], ["a":"f"], ["A":"F"]})) begin
+                return 0;
+            end
+        end
+        return 1;
+    endfunction
+
+    // Reads up to the next cycle line and drives it, or returns 0 at the end line or a fault
+    function automatic bit drive_vector();
+        string line;
+        logic [83:0] word;
+        logic [47:0] value;
+        logic [47:0] channel_results [CHANNELS];
+        logic [7:0] flags;
+        int total_cycles;
+        int total_groups;
+        bit is_end;
+        expected_t entry;
+
+        op_valid = 1'b0;
+        rsd_valid = 1'b0;
+        forever begin
+            if ($fgets(line, vector_file) == 0) begin
+                vector_failed("the file ends without its end line");
+                return 0;
+            end
+            vector_line++;
+            while (line.len() > 0 && (line[line.len() - 1] == "\n" || line[line.len() - 1] == "\r")) begin
+                line = line.substr(0, line.len() - 2);
+            end
+            if (line.len() == 0 || (line.len() >= 2 && line.substr(0, 1) == "//")) begin
+                continue;
+            end
+
+            is_end = line.len() > 3 && line.substr(0, 3) == "end ";
+            if (!plain_hex(line, is_end ? 3 : (line[0] inside {"s", "r", "e"}) ? 1 : 0)) begin
+                vector_failed({"not a hex line: ", line});
+                return 0;
+            end
+
+            if (line[0] == "s") begin
+                if ($sscanf(line, "s %h %h", value, flags) != 2) begin
+                    vector_failed({"unread settings: ", line});
+                    return 0;
+                end
+                cfg_scale = value;
+                cfg_shift = flags[4:0];
+                cfg_relu = flags[5];
+                cfg_rsd_en = flags[6];
+            end else if (line[0] == "r") begin
+                if ($sscanf(line, "r %h", value) != 1) begin
+                    vector_failed({"unread residual: ", line});
+                    return 0;
+                end
+                rsd_valid = 1'b1;
+                rsd_data = value;
+            end else if (line[0] == "e" && !is_end) begin
+                if ($sscanf(line, "e %h %h %h %h", channel_results[0], channel_results[1], channel_results[2],
+                            channel_results[3]) != 4) begin
+                    vector_failed({"unread results: ", line});
+                    return 0;
+                end
+                for (int j = 0; j < CHANNELS; j++) begin
+                    pending_results[48*j +: 48] = channel_results[j];
+                end
+                results_pending = 1;
+            end else if (is_end) begin
+                if ($sscanf(line, "end %d %d", total_cycles, total_groups) != 2) begin
+                    vector_failed({"unread end line: ", line});
+                end else if (total_cycles != vector_cycles || total_groups != vector_groups) begin
+                    vector_failed($sformatf("%0d cycles and %0d groups read, the end line gives %0d and %0d",
+                                            vector_cycles, vector_groups, total_cycles, total_groups));
+                end
+                rsd_valid = 1'b0;
+                return 0;
+            end else begin
+                if (line.len() != 21 || $sscanf(line, "%h", word) != 1 || word[83]) begin
+                    vector_failed({"unread cycle: ", line});
+                    return 0;
+                end
+                op_valid = word[80];
+                op_first = word[81];
+                op_last = word[82];
+                op_data = word[79:32];
+                wt_data = word[31:0];
+                vector_cycles++;
+                if (op_valid && first_tap_cycle < 0) begin
+                    first_tap_cycle = cycle;
+                    first_tap_time = $realtime;
+                end
+                if (op_valid && op_last) begin
+                    if (!results_pending) begin
+                        vector_failed("a group ends with no results given");
+                        return 0;
+                    end
+                    entry = '0;
+                    entry.last_cycle = cycle;
+                    entry.results = pending_results;
+                    expected_queue.push_back(entry);
+                    results_pending = 0;
+                    vector_groups++;
+                end else if (results_pending) begin
+                    vector_failed("results given for a cycle that ends no group");
+                    return 0;
+                end
+                return 1;
+            end
+        end
+    endfunction
+
     // Clock
 
     initial begin : clock_core
@@ -697,6 +844,8 @@ module dba_tile_tb;
     // Inputs change on the falling edge, and outputs are read there too.
     initial begin : main
         bit in_reset;
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("vector_folder=%s", vector_folder));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("cycles=%d", traffic_cycles));
         void'($value$plusargs("reset_min_gap=%d", reset_min_gap));
@@ -713,6 +862,11 @@ module dba_tile_tb;
         reset_due = random_range(reset_min_gap, reset_max_gap);
         reset_offset = random_range(0, 12);
         reset_left = 8;
+        if (test_name != "random") begin
+            vector_mode = 1;
+            reset_due = 32'h7fff_ffff;
+            open_vectors();
+        end
 
         forever begin
             @(negedge clk);
@@ -721,14 +875,22 @@ module dba_tile_tb;
             in_reset = !rst_n || !reset_history[0];
             if (in_reset) begin
                 drive_noise();
+            end else if (vector_mode) begin
+                if (traffic_done || !drive_vector()) begin
+                    traffic_done = 1;
+                    op_valid = 1'b0;
+                    rsd_valid = 1'b0;
+                end
             end else begin
                 drive_traffic();
             end
-            model_cycle(in_reset);
+            if (!vector_mode) begin
+                model_cycle(in_reset);
+            end
             reset_history = {reset_history[0], rst_n};
             cycle++;
 
-            if (cycle >= traffic_cycles) begin
+            if (!vector_mode && cycle >= traffic_cycles) begin
                 traffic_done = 1;
             end
             if (traffic_done && !group_active && reset_left == 0 && expected_queue.size() == 0
@@ -737,24 +899,38 @@ module dba_tile_tb;
             end
         end
 
-        // Coverage of this run
-        $display("Groups checked %0d, resets %0d (%0d with results in flight), relu %0d, high %0d, low %0d",
-                 groups_checked, resets_done, resets_in_burst, flag_count[FLAG_RELU_ZERO],
-                 flag_count[FLAG_SATURATE_HIGH], flag_count[FLAG_SATURATE_LOW]);
-        if (seen_positive != '1 || seen_negative != '1) begin
-            check_failed($sformatf("lanes saturated: positive %h, negative %h", seen_positive, seen_negative));
-        end
-        if (seen_small_from_positive != '1 || seen_small_from_negative != '1) begin
-            check_failed($sformatf("lanes pulled back from saturation: positive %h, negative %h",
-                                   seen_small_from_positive, seen_small_from_negative));
-        end
-        for (int f = 0; f < FLAG_COUNT; f++) begin
-            if (flag_count[f] == 0) begin
-                check_failed($sformatf("no checked group with result flag %0d", f));
+        if (vector_mode) begin
+            $display("%s: %0d cycles, %0d groups checked against the model", test_name, vector_cycles,
+                     groups_checked);
+            if (groups_checked != vector_groups || vector_groups == 0) begin
+                check_failed($sformatf("%0d of %0d groups checked", groups_checked, vector_groups));
             end
-        end
-        if (resets_in_burst == 0) begin
-            check_failed("no reset with results in flight");
+            if (test_name == "workload") begin
+                $display("FIGURE lanes %0d", LANES);
+                $display("FIGURE cycles %0d", last_result_cycle - first_tap_cycle);
+                $display("FIGURE workload_start_ns %0d", $rtoi(first_tap_time));
+                $display("FIGURE workload_end_ns %0d", $rtoi(last_result_time));
+            end
+        end else begin
+            // Coverage of this run
+            $display("Groups checked %0d, resets %0d (%0d with results in flight), relu %0d, high %0d, low %0d",
+                     groups_checked, resets_done, resets_in_burst, flag_count[FLAG_RELU_ZERO],
+                     flag_count[FLAG_SATURATE_HIGH], flag_count[FLAG_SATURATE_LOW]);
+            if (seen_positive != '1 || seen_negative != '1) begin
+                check_failed($sformatf("lanes saturated: positive %h, negative %h", seen_positive, seen_negative));
+            end
+            if (seen_small_from_positive != '1 || seen_small_from_negative != '1) begin
+                check_failed($sformatf("lanes pulled back from saturation: positive %h, negative %h",
+                                       seen_small_from_positive, seen_small_from_negative));
+            end
+            for (int f = 0; f < FLAG_COUNT; f++) begin
+                if (flag_count[f] == 0) begin
+                    check_failed($sformatf("no checked group with result flag %0d", f));
+                end
+            end
+            if (resets_in_burst == 0) begin
+                check_failed("no reset with results in flight");
+            end
         end
         finish_bench();
     end

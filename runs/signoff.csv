@@ -1,9 +1,8 @@
 name,figure,value
-dba_tile,bench_cycles,46779
+dba_tile,bench_cycles,12993
 dba_tile,bench_lanes,16
-dba_tile,bench_layer_cycles,9238
-dba_tile,bench_workload_end_ns,42071
-dba_tile,bench_workload_start_ns,484
+dba_tile,bench_workload_end_ns,11558
+dba_tile,bench_workload_start_ns,8
 dba_tile,cell_area_um2,1928.77
 dba_tile,core_area_um2,3117.87
 dba_tile,die_area_um2,3367.37
@@ -11,7 +10,7 @@ dba_tile,excepted_endpoints,0
 dba_tile,exceptions,2
 dba_tile,hold_slack_ns,0.009505
 dba_tile,period_ns,0.889
-dba_tile,power_mw,4.60668
+dba_tile,power_mw,4.67558
 dba_tile,setup_slack_ns,0.033278
 dba_tile,synth_cells,12344
 dba_tile,timed_endpoints,6814

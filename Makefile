@@ -120,7 +120,10 @@ handoff: $(H)/dba_top.lef $(B)/top/final.gds $(B)/tile/final.gds $(B)/tile/abstr
 # GDS of each routed level, merged by KLayout with the platform's layer map; the fakerams
 # have no layout and stay as outlines
 define gds_rules
-$(B)/$(1)/final.gds: $(B)/$(1)/final.odb flow/gds.py $($(1)_MACRO_GDS)
+$(B)/$(1)/gds.hash: FORCE $(B)/$(1)/final.odb
+	@$(STAMP) $$@ $(B)/$(1)/final.odb $(B)/$(1)/final.def flow/gds.py $(LAYER_TECH) $($(1)_MACRO_GDS)
+
+$(B)/$(1)/final.gds: $(B)/$(1)/gds.hash
 	klayout -zz -rd lyt=$(LAYER_TECH) -rd def_file=$(B)/$(1)/final.def -rd gds_out=$$@ \
 	    -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $($(1)_MACRO_LEFS))" \
 	    -rd gds_files="$(CELL_GDS) $($(1)_MACRO_GDS)" -rd allow_empty=fakeram_ \

@@ -65,5 +65,8 @@ output = pya.Layout()
 output.dbu = layout.dbu
 output_top = output.create_cell(top.name)
 output_top.copy_tree(top)
-output.write(gds_out)
+# No time stamps, so that the same layout always streams to the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+output.write(gds_out, options)
 print("wrote %s with %d cells" % (gds_out, output.cells()))

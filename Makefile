@@ -84,38 +84,79 @@ $(B)/tile/abstract/dba_tile.lef $(B)/tile/abstract/dba_tile_ss.lib $(B)/tile/abs
 	for name in ss tt ff; do \
 	    libs=$$(case $$name in ss) echo "$(SLOW_LIBS)";; tt) echo "$(TYPICAL_LIBS)";; ff) echo "$(FAST_LIBS)";; esac); \
 	    LEVEL=dba_tile LEVEL_DIR=flow/tile STAGE_DIR=$(B)/tile SDC=$(tile_SDC) MACRO_LEFS= MACRO_LIBS= \
-	    STAGE=abstract STAGE_IN=$(B)/tile/final.odb CORNER=$$name CORNER_LIBS="$$libs" VIEWS_DIR=$(B)/tile/abstract HANDOFF=1 \
+	    STAGE=abstract STAGE_IN=$(B)/tile/final.odb CORNER=$$name CORNER_LIBS="$$libs" VIEWS_DIR=$(B)/tile/abstract \
 	        $(LAYOUT) flow/abstract.tcl > $(B)/tile/logs/abstract_$$name.log 2>&1 \
 	        || { tail -30 $(B)/tile/logs/abstract_$$name.log; exit 1; }; \
 	done
 
-# Hand-off views of the routed top: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC,
-# with the tile's own views beside them. The SRAMs' Liberty is typical only, so every corner
-# reads the same SRAM view.
-H = build/handoff
-$(H)/dba_top.hash: FORCE $(B)/top/final.odb $(B)/tile/abstract/dba_tile_ss.lib
-	@$(STAMP) $@ $(B)/top/final.odb flow/abstract.tcl flow/open.tcl flow/top/layers.tcl $(top_SDC) \
-	    $(B)/tile/abstract/dba_tile_ss.lib $(B)/tile/abstract/dba_tile_tt.lib $(B)/tile/abstract/dba_tile_ff.lib
+# abstract of the routed top, for the hand-off. The SRAMs' Liberty is typical only, so every
+# corner reads the same SRAM view. The LEF comes out obstructed on every layer over the whole
+# outline, and we then open M1 to M4 over the keep-out so that the SoC can place its monitor.
+$(B)/top/abstract.hash: FORCE $(B)/top/final.odb $(B)/tile/abstract/dba_tile_ss.lib
+	@$(STAMP) $@ $(B)/top/final.odb $(B)/top/final.def flow/abstract.tcl flow/open.tcl flow/top/layers.tcl $(top_SDC) \
+	    $(B)/tile/abstract/dba_tile_ss.lib $(B)/tile/abstract/dba_tile_tt.lib $(B)/tile/abstract/dba_tile_ff.lib \
+	    $(B)/tile/abstract/dba_tile.lef scripts/lef_keepout.py
 
-$(H)/dba_top.lef $(H)/dba_top_ss.lib $(H)/dba_top_tt.lib $(H)/dba_top_ff.lib $(H)/dba_top.v $(H)/dba_top.spef &: $(H)/dba_top.hash
-	@mkdir -p $(H) $(B)/top/logs
+$(B)/top/abstract/dba_top.lef $(B)/top/abstract/dba_top_ss.lib $(B)/top/abstract/dba_top_tt.lib $(B)/top/abstract/dba_top_ff.lib &: $(B)/top/abstract.hash
+	@mkdir -p $(B)/top/abstract $(B)/top/logs
 	for name in ss tt ff; do \
 	    libs=$$(case $$name in ss) echo "$(SLOW_LIBS)";; tt) echo "$(TYPICAL_LIBS)";; ff) echo "$(FAST_LIBS)";; esac); \
 	    LEVEL=dba_top LEVEL_DIR=flow/top STAGE_DIR=$(B)/top SDC=$(top_SDC) MACRO_LEFS="$(top_MACRO_LEFS)" MACRO_LIBS= \
 	    STAGE=abstract STAGE_IN=$(B)/top/final.odb CORNER=$$name CORNER_LIBS="$$libs" \
-	    CORNER_MACRO_LIBS="$(SRAM_LIBS) $(B)/tile/abstract/dba_tile_$$name.lib" VIEWS_DIR=$(H) HANDOFF=1 \
-	        $(LAYOUT) flow/abstract.tcl > $(B)/top/logs/handoff_$$name.log 2>&1 \
-	        || { tail -30 $(B)/top/logs/handoff_$$name.log; exit 1; }; \
+	    CORNER_MACRO_LIBS="$(SRAM_LIBS) $(B)/tile/abstract/dba_tile_$$name.lib" VIEWS_DIR=$(B)/top/abstract \
+	        $(LAYOUT) flow/abstract.tcl > $(B)/top/logs/abstract_$$name.log 2>&1 \
+	        || { tail -30 $(B)/top/logs/abstract_$$name.log; exit 1; }; \
+	done
+	python3 scripts/lef_keepout.py --def $(B)/top/final.def --tech $(TECH_LEF) --lef $(B)/top/abstract/dba_top.lef \
+	    $(CELL_LEFS) $(top_MACRO_LEFS) || { rm -f $(B)/top/abstract/dba_top.lef; exit 1; }
+
+# Hand-off set: every view of both levels as sign-off judged them, the loop-slack report and a
+# manifest. It takes the GDS and the sign-off runs as they stand and remakes neither, and the
+# manifest fails where a run is missing, incomplete or of other files. Netlist and SPEF are
+# the sign-off run's own. The level's SDC needs the sign-off command's helper for its port
+# budgets, so each mode at each corner is also written out as the timing session applied it.
+H = build/handoff
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = ss tt ff
+signoff_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+handoff_level = $(1).gds=$(B)/$(2)/final.gds $(1).lef=$(B)/$(2)/abstract/$(1).lef $(1).v=$(CHECK_SIGNOFF)/$(1)/layout/final.v \
+    $(1).sdc=$($(2)_SDC) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib=$(B)/$(2)/abstract/$(1)_$(corner).lib \
+        $(1)_$(corner).spef=$(CHECK_SIGNOFF)/$(1)/parasitics/$(call signoff_corner,$(corner)).spef)
+HANDOFF_COPIES = $(call handoff_level,dba_top,top) $(call handoff_level,dba_tile,tile) loop_slack.rpt=$(C)/loop_slack.rpt
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    dba_top_$(mode)_$(corner).sdc=$(top_SDC) dba_tile_$(mode)_$(corner).sdc=$(tile_SDC)))
+
+# Written in one session from the hand-off's own views, then read back in a fresh one that
+# must time the same worst slacks. Arguments: level, its SDC, macro LEFs, macro Liberty.
+handoff_sdc = for role in write check; do \
+	    LEVEL=$(1) SDC=$(2) MACRO_LEFS="$(3)" MACRO_LIBS="$(4)" MODE=$$mode CORNER=$$upper CORNER_LIBS="$$libs" \
+	    NETLIST=$(H)/$(1).v SPEF=$(H)/$(1)_$$corner.spef SDC_OUT=$(H)/$(1)_$${mode}_$$corner.sdc \
+	    RECORD=$(H)/logs/$(1)_$${mode}_$$corner.txt ROLE=$$role \
+	        $(LAYOUT) scripts/write_sdc_views.tcl > $(H)/logs/$(1)_$${mode}_$${corner}_$$role.log 2>&1 \
+	        || { tail -20 $(H)/logs/$(1)_$${mode}_$${corner}_$$role.log; exit 1; }; \
 	done
 
-handoff: $(H)/dba_top.lef $(B)/top/final.gds $(B)/tile/final.gds $(B)/tile/abstract/dba_tile_ss.lib
-	cp $(B)/top/final.gds $(H)/dba_top.gds
-	cp $(top_SDC) $(H)/dba_top.sdc
-	cp $(B)/tile/final.gds $(H)/dba_tile.gds
-	cp $(tile_SDC) $(H)/dba_tile.sdc
-	cp $(B)/tile/abstract/dba_tile.lef $(B)/tile/abstract/dba_tile_ss.lib $(B)/tile/abstract/dba_tile_tt.lib \
-	    $(B)/tile/abstract/dba_tile_ff.lib $(B)/tile/abstract/dba_tile.v $(B)/tile/abstract/dba_tile.spef $(H)/
-	ls $(H)
+handoff: $(B)/top/abstract/dba_top.lef $(B)/tile/abstract/dba_tile.lef loop-slack \
+    $(foreach level,dba_top dba_tile,$(addprefix $(CHECK_SIGNOFF)/$(level)/,report.json layout/final.v parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef))
+	@test "$(CHECK_STAGE)" = final || { echo "FAIL the hand-off takes the final layout, not CHECK_STAGE=$(CHECK_STAGE)"; exit 1; }
+	@for level in top tile; do \
+	    test -f $(B)/$$level/final.gds || { echo "FAIL no $(B)/$$level/final.gds: make gds, then sign the level off"; exit 1; }; \
+	done
+	rm -rf $(H)
+	mkdir -p $(H)/logs
+	for pair in $(HANDOFF_COPIES); do cp $${pair#*=} $(H)/$${pair%%=*} || exit 1; done
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    upper=$$(echo $$corner | tr a-z A-Z); \
+	    libs=$$(case $$corner in ss) echo "$(SLOW_LIBS)";; tt) echo "$(TYPICAL_LIBS)";; ff) echo "$(FAST_LIBS)";; esac); \
+	    $(call handoff_sdc,dba_top,$(top_SDC),$(SRAM_LEFS) $(H)/dba_tile.lef,$(SRAM_LIBS) $(H)/dba_tile_$$corner.lib); \
+	    $(call handoff_sdc,dba_tile,$(tile_SDC),,); \
+	done; done
+	python3 scripts/write_manifest.py --out $(H) --signoff $(CHECK_SIGNOFF) \
+	    --document specification doc/plan.rst --document interface doc/interface.rst --document model model/dba_model.py \
+	    $(HANDOFF_COPIES) $(HANDOFF_SDCS) > $(H)/manifest.txt.partial
+	mv $(H)/manifest.txt.partial $(H)/manifest.txt
+	ls -l $(H)
 
 # GDS of each routed level, merged by KLayout with the platform's layer map; the fakerams
 # have no layout and stay as outlines
@@ -222,7 +263,7 @@ early: $(B)/tile/detail_place.odb $(B)/top/detail_place.odb
 	signoff run signoff/dba_top.toml --early $(B)/top/detail_place.def -j 4 --out $(SIGNOFF_OUT)/early_top
 
 # Whole sign-off of every level from a clean build, one run at a time, then the project's
-# own checks
+# own checks and the hand-off set
 signoff-tile: $(B)/tile/final.gds
 	signoff run signoff/dba_tile.toml -j 8
 
@@ -230,11 +271,12 @@ signoff-top: $(B)/top/final.gds
 	signoff run signoff/dba_top.toml -j 8
 
 signoff: clean-flow
-	$(MAKE) gds handoff
+	$(MAKE) gds
 	status=0; \
 	$(MAKE) signoff-tile || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -q own-checks > /dev/null 2>&1; if [ $$? -ne 2 ]; then $(MAKE) own-checks || status=1; fi; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # the model's own tests, and the committed cases against a fresh run of their generator

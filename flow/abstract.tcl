@@ -1,4 +1,4 @@
-# Abstract and timing views of a routed level, with its netlist and parasitics on request
+# Abstract and timing views of a routed level
 
 # One corner a session, since a model written with several corners loaded takes the slow
 # corner's clock to output.
@@ -30,10 +30,3 @@ if {$::env(CORNER) eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
 write_timing_model -library_name ${level}_$::env(CORNER) $views/${level}_$::env(CORNER).lib
-
-# netlist without taps and fillers, and the extracted parasitics, for the hand-off
-if {[info exists ::env(HANDOFF)] && $::env(CORNER) eq "ss"} {
-    write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $views/$level.v
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $views/$level.spef
-}

@@ -97,10 +97,33 @@ $(C)/flat/%.txt: $(CHECK_NETLISTS) $(tile_CHECK_SPEF) $(top_CHECK_SPEF) scripts/
 flat-timing: $(foreach run,$(CHECK_RUNS),$(C)/flat/$(run).txt)
 	tclsh scripts/check_flat.tcl timing $^
 
-# The report of the loop slack in each tile instance is handed over with the layout.
-loop-slack: $(C)/flat/func_ss.txt
-	tclsh scripts/check_flat.tcl loop $^ > $(C)/loop_slack.rpt; \
+# The loop slack of each tile instance, timed flat at SS in func mode, is handed over with the
+# layout. A level's netlist and parasitics are sign-off's where its run exists, else the
+# layout's own; LOOP_SIGNOFF= takes the layout's for both.
+LOOP_SIGNOFF ?= $(if $(filter final,$(CHECK_STAGE)),$(CHECK_SIGNOFF))
+loop_run = $(if $(and $(LOOP_SIGNOFF),$(wildcard $(LOOP_SIGNOFF)/$(1)/report.json)),$(LOOP_SIGNOFF)/$(1),layout)
+loop_netlist = $(if $(filter layout,$(call loop_run,$($(1)_TOP))),$(C)/$(1)/netlist.v,$(call loop_run,$($(1)_TOP))/layout/final.v)
+loop_spef = $(if $(filter layout,$(call loop_run,$($(1)_TOP))),$($(1)_CHECK_SPEF),$(call loop_run,$($(1)_TOP))/parasitics/SS.spef)
+LOOP_INPUTS = $(foreach level,tile top,$(call loop_netlist,$(level)) $(call loop_spef,$(level)))
+
+$(C)/loop/inputs.hash: checks-always $(LOOP_INPUTS)
+	@scripts/stamp $@ $(LOOP_INPUTS) $(call loop_run,dba_tile) $(call loop_run,dba_top)
+
+$(C)/loop/func_ss.txt: $(C)/loop/inputs.hash scripts/flat_timing.tcl scripts/loop_slack.tcl flow/tile/timing.tcl constraints/dba_top.sdc
+	MODE=func CORNER=ss CORNER_LIBS="$(SLOW_LIBS)" SRAM_LIBS="$(SRAM_LIBS)" SRAM_LEFS="$(SRAM_LEFS)" \
+	TILE_NETLIST=$(call loop_netlist,tile) TOP_NETLIST=$(call loop_netlist,top) \
+	TILE_SPEF=$(call loop_spef,tile) TOP_SPEF=$(call loop_spef,top) \
+	TILE_RUN=$(call loop_run,dba_tile) TOP_RUN=$(call loop_run,dba_top) LOOP=1 \
+	SDC=constraints/dba_top.sdc PROPAGATED=$(CHECK_PROPAGATED) REPORT=$@ \
+	    $(CHECK_LAYOUT) scripts/flat_timing.tcl > $(C)/loop/func_ss.log 2>&1 || (rm -f $@; tail -20 $(C)/loop/func_ss.log; exit 1)
+
+loop-slack: $(C)/loop/func_ss.txt scripts/check_flat.tcl
+	tclsh scripts/check_flat.tcl loop $< > $(C)/loop_slack.rpt; \
 	    status=$$?; cat $(C)/loop_slack.rpt; test $$status -eq 0
+
+# Sign-off's outputs come only from its own runs.
+$(CHECK_SIGNOFF)/%:
+	@echo "FAIL $@ is missing: the sign-off run of that level is absent or incomplete"; exit 1
 
 # threshold shares, per tile and over the eight tiles and the top's own cells
 slvt-share: $(CHECK_NETLISTS)

@@ -71,24 +71,9 @@ foreach {check side} {setup max hold min} {
     puts $line
 }
 
-# accumulate loop of each tile instance
-if {$::env(MODE) eq "func" && $::env(CORNER) eq "ss"} {
-    source flow/tile/timing.tcl
-    file delete $::env(REPORT).loop
-    foreach tile $tiles {
-        set loop [get_cells $tile/$loop_registers]
-        if {![llength $loop]} {
-            error "no accumulator register of $tile matches $loop_registers"
-        }
-        set paths [find_timing_paths -from $loop -to $loop -path_delay max]
-        if {![llength $paths]} {
-            error "no path through the accumulate loop of $tile"
-        }
-        set line [format "loop %s slack %.1f registers %d" $tile [sta::time_sta_ui [[lindex $paths 0] slack]] [llength $loop]]
-        puts $report $line
-        puts $line
-        report_checks -path_delay max -from $loop -to $loop -digits 1 >> $::env(REPORT).loop
-    }
+# worst path of each tile instance's accumulate loop, for the loop-slack report
+if {[info exists ::env(LOOP)]} {
+    source scripts/loop_slack.tcl
 }
 close $report
 

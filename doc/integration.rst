@@ -2,46 +2,577 @@
 Integration notes
 =================
 
-Cozumel-DBA is delivered as a hard macro for the ISP. These notes give what the SoC's integrator and the
-ISP's firmware need beyond the port tables of :doc:`interface`.
+``dba_top`` is the deblur accelerator of the camera ISP, delivered as an ASAP7 hard macro with an outline of
+303.156 x 216.540 um. It takes pixel tiles on a load stream and layer records on a weight stream, computes the
+layers on eight hardened compute tiles fed from eleven SRAMs, and returns each deblurred tile on a result
+stream. The core and the three streams run on ``clk`` at 1.125 GHz (889 ps). A register ring for
+configuration and status runs on ``ring_clk`` at 250 MHz, asynchronous to ``clk``. The block has one supply
+pair, ``VDD`` and ``VSS``, which it takes on its M9 straps.
+
+These notes give what the SoC's integrator and the ISP's firmware need beyond the port and register tables of
+the Interface page. Every figure comes from run r19, a clean build of commit ``67b6048`` in which both levels
+signed off in both modes at SS, TT and FF (run record "r19: clean rebuild, and the top signs off").
+Pin and strap positions are read from the routed DEF of that build, in um from the die's south-west corner.
 
 Views
 =====
 
-``make`` builds the hand-off views of each level from the checkout: the netlist, the LEF, Liberty timing
-views at SS, TT and FF (each written in a session of its own corner), the SDC of each mode, the SPEF and
-the GDS.
-The top's views describe the whole macro. The tile's views are used only inside it.
+``make handoff`` collects the views of the top in ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Notes
+   * - GDS
+     - The eleven SRAMs are the kit's fakeram models, which have no layout, so the GDS holds them as empty
+       cells for the SoC's memories to fill.
+   * - LEF
+     - Pins as below. Obstructions cover M1 to M9 over the whole outline.
+   * - Liberty at SS, TT and FF
+     - 0.63 V at 100 C, 0.70 V at 25 C and 0.77 V at 0 C, each written in a session of its own corner.
+       Func mode only, see Timing views.
+   * - Netlist and SPEF
+     - The routed top, with the tiles and SRAMs as instances.
+   * - SDC
+     - The top's constraints (``constraints/dba_top.sdc``) for the modes func and shift.
+
+The tile's views stand beside them. They are used only inside the block.
+
+Pins
+====
+
+The layout tool placed the pins on the die edge, on M6 along the west and east edges and on M7 along the north
+and south edges. Each pin is a 0.032 x 0.069 um shape on a routing track, and neighbours stand at least
+0.128 um apart. The tables give the span of each port group along its edge, which is y on the west and east
+edges and x on the north and south edges. A later layout can move the pins, so the LEF of the release is the
+reference.
+
+.. list-table:: West edge, M6 (load stream)
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Count
+     - Span (um)
+     - Clock
+   * - ``load_data``, bits 11:0 of each lane
+     - in
+     - 96
+     - 83.664 to 152.400
+     - ``clk``
+   * - ``load_ready``
+     - out
+     - 1
+     - 115.024
+     - ``clk``
+   * - ``load_valid``
+     - in
+     - 1
+     - 115.152
+     - ``clk``
+   * - ``load_last``
+     - in
+     - 1
+     - 115.536
+     - ``clk``
+   * - ``load_data``, bits 15:12 of each lane
+     - in
+     - 32
+     - 0.976 to 3.280 and 212.304 to 215.504
+     - none
+
+The block never reads bits 15:12 of a load lane, so their pins connect to nothing inside and the layout tool
+left them at the corners. They may be left open.
+
+.. list-table:: East edge, M6 (result stream)
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Count
+     - Span (um)
+     - Clock
+   * - ``res_data``
+     - out
+     - 128
+     - 63.184 to 111.056
+     - ``clk``
+   * - ``res_ready``
+     - in
+     - 1
+     - 112.208
+     - ``clk``
+   * - ``res_valid``
+     - out
+     - 1
+     - 112.336
+     - ``clk``
+   * - ``res_last``
+     - out
+     - 1
+     - 112.464
+     - ``clk``
+
+.. list-table:: North edge, M7 (weight stream)
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Count
+     - Span (um)
+     - Clock
+   * - ``wgt_valid``
+     - in
+     - 1
+     - 197.456
+     - ``clk``
+   * - ``wgt_ready``
+     - out
+     - 1
+     - 197.584
+     - ``clk``
+   * - ``wgt_last``
+     - in
+     - 1
+     - 197.712
+     - ``clk``
+   * - ``wgt_data``
+     - in
+     - 64
+     - 197.840 to 205.904
+     - ``clk``
+
+.. list-table:: South edge, M7 (clocks, resets, ring and test)
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Count
+     - Span (um)
+     - Clock
+   * - ``scan_in[7:0]``
+     - in
+     - 8
+     - 70.736 to 71.632
+     - ``clk``
+   * - ``scan_out[7:0]``
+     - out
+     - 8
+     - 71.760 to 72.656
+     - ``clk``
+   * - ``scan_en``
+     - in
+     - 1
+     - 161.232
+     - ``clk`` and ``ring_clk``
+   * - ``clk``
+     - in
+     - 1
+     - 167.120
+     -
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 9
+     - 174.160 to 175.184
+     - ``ring_clk``
+   * - ``scan_out[16]``
+     - out
+     - 1
+     - 175.312
+     - ``ring_clk``
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - 175.440
+     - ``ring_clk``
+   * - ``ring_clk``
+     - in
+     - 1
+     - 175.568
+     -
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - 176.464
+     - asynchronous
+   * - ``test_mode``
+     - in
+     - 1
+     - 177.232
+     - static
+   * - ``ring_out_data``
+     - out
+     - 8
+     - 177.360 to 178.384
+     - ``ring_clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - 178.256, among ``ring_out_data``
+     - asynchronous
+   * - ``scan_in[16]``
+     - in
+     - 1
+     - 228.432
+     - ``ring_clk``
+   * - ``scan_out[15:8]``
+     - out
+     - 8
+     - 230.480 to 231.376
+     - ``clk``
+   * - ``scan_in[15:8]``
+     - in
+     - 8
+     - 231.504 to 232.400
+     - ``clk``
+
+Power
+=====
+
+The supply enters on the M9 straps, which are the ``VDD`` and ``VSS`` pins. They run north to south over the
+whole block. Below them the block has an M8 mesh of the same width and pitch running east to west, straps on
+M5 to M7 and rails on M1 and M2.
+
+.. list-table:: M9 straps
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - Centres, x (um)
+     - Extent, y (um)
+   * - ``VDD``
+     - 19
+     - 1.6
+     - 16.0
+     - 8.760 + 16 k, k = 0 to 18
+     - 2.151 to 214.389
+   * - ``VSS``
+     - 19
+     - 1.6
+     - 16.0
+     - 6.160 + 16 k, k = 0 to 18
+     - 2.151 to 214.389
+
+Each ``VSS`` strap lies 1.0 um west of a ``VDD`` strap, edge to edge.
+
+The IR-drop figures assume that the SoC lands 16 um bumps on a 25 um checkerboard centred on the block.
+The bump centres are at x = 26.578 + 25 i (i = 0 to 10) and y = 8.270 + 25 j (j = 0 to 8). ``VDD`` takes the
+bumps where i + j is odd, the centre bump at (151.578, 108.270) among them, and ``VSS`` those where it is even,
+so the bumps of each rail stand 50 um apart along a row. That makes 49 ``VDD`` and 50 ``VSS`` bumps, and each
+lies over one or two straps of its net. The analysis feeds each rail only there, at three points on every strap
+under a bump (the bump's centre and 6 um either side). A sparser or shifted pattern is not covered by these
+figures.
+
+.. list-table:: Supply figures, run r19
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power, workload at TT
+     - 144.2 mW, of which 135.2 mW in the SRAMs and tiles
+   * - Supply at TT
+     - 0.70 V
+   * - Mean current in each rail
+     - 206 mA
+   * - Mean current per bump
+     - 4.2 mA (``VDD``), 4.1 mA (``VSS``)
+   * - Static IR drop of the top
+     - ``VDD`` 1.42% (9.9 mV), ``VSS`` 1.59% (11.2 mV), against the specification's 2.5%
+   * - Static IR drop, tile added to the top
+     - ``VDD`` 1.57%, ``VSS`` 1.73%, against the specification's 3%
+
+The power comes from sign-off's power check over the testbench's workload case, a sustained pass of two pixel
+tiles that lasts 41.6 us. The current is that power over the TT supply. Both are estimates, because the SRAMs
+have typical views only, and both are means over the workload. No peak current or dynamic drop was analysed.
+
+Keep-out and routing layers
+===========================
+
+The block routes its signals on M1 to M7 (its top routing layer), and M8 and M9 carry its power mesh over
+the whole outline, with M9 as its supply pin layer. The SoC therefore routes nothing over the block on M1 to
+M9, and the LEF obstructs all nine layers across the outline. Above M9 only the bump layer remains, which
+carries the supply bumps of the previous section.
+
+The specification sets no halo outside the outline. Inside, the block's cells and rails stop 2.16 um from
+every edge, and the M9 straps 2.151 um from the north and south edges. The pins sit on the edge itself, so the
+SoC keeps routing room in front of each pin span. Abutting the SoC's own cells to the outline was not checked.
+
+The SoC's thermal and process monitor goes in a 30 x 30 um keep-out in the west channel, beside the boundary
+of tiles 0 and 1, at x 72.686 to 102.686 and y 147.675 to 177.675. The keep-out holds no cells of the block and
+no wiring on M1 to M4. Above it the block uses M5 to M7 for the distribution wires of tiles 0 and 1 and for
+power straps, and M8 and M9 for its mesh.
+
+Note that the LEF does not show the keep-out, since its obstructions cover M1 to M4 there as well. Placing the
+monitor needs an abstract with the keep-out cut from M1 to M4, which this release does not provide. No path
+into the keep-out below M5 is reserved.
 
 Clocks and resets
 =================
 
-``clk`` and ``ring_clk`` enter on the south edge and are asynchronous to each other.
-Both clocks must run while their reset is held, because every register resets synchronously: hold
-``rst_n`` low for at least four ``clk`` cycles and ``ring_rst_n`` for at least four ``ring_clk`` cycles.
-The block samples both resets through its own synchronizers, so they may be driven from any domain.
+Both clocks enter on the south edge and are asynchronous to each other, and each has its own tree inside the
+block. The port budgets in the next section count from the mean arrival of the clock at the block's registers,
+so they hold when the SoC's registers at the other end of each port are clocked at that arrival. The Liberty
+views give the range of the insertion as the minimum and maximum clock tree paths of each clock pin.
 
-``test_mode`` is tied low outside test. In test the tester sets ``test_mode``, holds ``scan_en`` high while
-it shifts, and runs both clocks at 100 MHz.
-Scan chains 0 to 15 are on ``clk`` and chain 16 on ``ring_clk``.
+.. list-table:: Clocks
+   :header-rows: 1
 
-Start-up sequence
-=================
+   * - Clock
+     - Func period
+     - Shift period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Mean arrival at registers, SS, TT, FF (ps)
+   * - ``clk``
+     - 889 ps
+     - 10 ns
+     - 25 ps
+     - 8 ps
+     - 363, 267, 213
+   * - ``ring_clk``
+     - 4.0 ns
+     - 10 ns
+     - 100 ps (25 ps in shift)
+     - 8 ps
+     - 166, 120, 95
 
-1. Apply both resets together and release them.
-2. Wait 4 ``ring_clk`` cycles, then configure ``CTRL`` over the ring.
-3. Read ``STATUS`` until ``config_wait`` is clear.
-4. Write ``COMMAND`` with ``restart`` and ``clear_status``.
-5. Send the kernel record for the frame on the weight stream, then for each pixel tile its layer records,
-   and the pixel tile on the load stream.
-6. Take the 64 result beats of each pixel tile from the result stream.
+Each clock has its own active-low reset, ``rst_n`` for ``clk`` and ``ring_rst_n`` for ``ring_clk``.
+Each enters a two-flop synchronizer, so the internal reset asserts two edges after the pin falls and releases
+two edges after it rises, always on a clock edge. The SoC can drive both resets from any domain and need not
+synchronize the release itself.
+No ASAP7 scan flop has an asynchronous reset, so every register resets synchronously and the clocks must run
+while the resets are held. ``rst_n`` must stay low for at least 4 ``clk`` cycles and ``ring_rst_n`` for at
+least 4 ``ring_clk`` cycles.
 
-The same sequence follows a core reset alone, except that the ring keeps its registers.
-After a framing error (``STATUS.load_error`` or ``record_error``) or a core reset, the block discards
-stream beats: stop the senders, let them drain, write ``restart`` and restart the frame.
+Start-up
+--------
 
-Passes
-======
+The sequence follows the specification (sections Resets and Power-up), and the testbench runs it at every
+power-up.
 
-Run each data step and each denoiser as a pass of its own, with ``CTRL.separate_x`` set and the estimate
-``x`` loaded after ``y``. The halo of each pass is given in :doc:`plan` (Passes and halo).
+1. Start both clocks, with ``test_mode`` and ``scan_en`` low.
+2. Drive ``rst_n`` and ``ring_rst_n`` low together for at least 4 cycles of their clocks, then release them.
+   They need not rise together.
+3. Wait 4 ``ring_clk`` cycles after ``ring_rst_n`` rises before the first ring byte.
+4. Read ``STATUS`` until ``abort`` and ``discarding`` read 1 and ``config_wait`` reads 0. The ring node's
+   replay of the configuration has then landed in the core. ``STATUS`` reads 0 until the first status has
+   crossed from the core, so a read of 0 alone does not show this.
+5. Stop the load and weight senders and let them drain. While it is discarding, the block takes every beat and
+   drops it.
+6. Write ``CTRL``.
+7. Write ``COMMAND`` with ``restart`` and ``clear_status`` (0x03), and read ``STATUS`` until it reads 0.
+8. Send the kernel record on the weight stream, then the layer records of the pass, and load the first pixel
+   tile. Each pixel tile returns 64 result beats.
+
+The firmware runs each data step and each denoiser as a pass of its own, with ``CTRL.separate_x`` set and the
+estimate ``x`` loaded after ``y``, because a whole iteration in one pass leaves only 2 clean rows
+(specification, Passes and halo).
+
+Resets and errors in operation
+------------------------------
+
+A core reset (``rst_n`` alone) aborts the pixel tile in progress and clears the sequencer and the stream
+parsers. The kernel is not kept either, because the kernel registers load whatever is on the weight data
+while the reset is asserted. The ring keeps its registers and replays them to the core when the reset ends, so
+the firmware repeats steps 4, 5, 7 and 8 and need not rewrite ``CTRL``.
+
+A ring reset (``ring_rst_n`` alone) returns the ring registers to their defaults and loses any frame in flight.
+The defaults are replayed to the core within 16 ``ring_clk`` cycles of ``ring_rst_n`` rising. The firmware
+waits 4 ``ring_clk`` cycles before its first byte, writes ``CTRL`` again where it was not 0, and starts no
+pixel tile until the replay has landed. The core's streams carry on.
+
+A framing error sets ``STATUS.load_error`` or ``STATUS.record_error`` and puts the block into the discarding
+state. The firmware recovers with steps 5, 7 and 8. A ``restart`` drops ``res_valid`` even in mid-result, so
+the ISP stops its result receiver first.
+
+Port budgets
+============
+
+Each budget is the SoC's share of the period. An input's maximum delay is the time from the SoC's launching
+edge to the block's pin, and an output's is the time that the SoC needs from the block's pin to its capturing
+register, setup included. Every minimum is 0, so the block meets hold with no delay outside it.
+The block was timed with a ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on every output, with 5% on-chip
+variation on cells and nets and 10% on the SRAMs.
+
+.. list-table:: Func mode
+   :header-rows: 1
+
+   * - Inputs
+     - Outputs
+     - Clock
+     - Maximum delay, each direction (ps)
+   * - ``load_valid``, ``load_data``, ``load_last``
+     - ``load_ready``
+     - ``clk``
+     - 355
+   * - ``wgt_valid``, ``wgt_data``, ``wgt_last``
+     - ``wgt_ready``
+     - ``clk``
+     - 480
+   * - ``res_ready``
+     - ``res_valid``, ``res_data``, ``res_last``
+     - ``clk``
+     - 400
+   * - ``ring_in_valid``, ``ring_in_data``
+     - ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``
+     - 2,000
+   * - ``scan_in[15:0]``, ``scan_en``
+     - ``scan_out[15:0]``
+     - ``clk``
+     - 444.5
+   * - ``scan_in[16]``
+     - ``scan_out[16]``
+     - ``ring_clk``
+     - 2,000
+   * - ``rst_n``
+     -
+     - ``clk``
+     - 444.5 from the clock edge, 889 to the synchronizer
+   * - ``ring_rst_n``
+     -
+     - ``ring_clk``
+     - 2,000 from the clock edge, 4,000 to the synchronizer
+
+The resets count from the clock edge itself rather than from the mean arrival, and a maximum delay of one
+period of their clock bounds the path from the pin to the synchronizer. They have no hold check. Because the
+synchronizer takes both edges, these budgets only bound the block's own wire, and the SoC needs no timing on
+the resets beyond the 4-cycle width. Sign-off holds ``test_mode`` and ``scan_en`` at 0 in func.
+
+In shift both clocks run at 10 ns, and every port has half the period (5,000 ps) in each direction against the
+mean arrival of its clock. Sign-off holds ``scan_en``, ``test_mode``, ``rst_n`` and ``ring_rst_n`` at 1.
+
+Scan and test
+=============
+
+The block has full mux-D scan in 17 chains, stitched by location after the first placement, and no chain
+mixes clocks. Chain k of chains 0 to 15 runs on ``clk`` from ``scan_in[k]`` through scan chain k mod 2 of tile
+k / 2 (827 or 828 flops) and then through the top's own registers to ``scan_out[k]``. Chain 16 runs on
+``ring_clk`` through the ring node.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - Output inverted
+   * - 0, 8
+     - ``clk``
+     - 1,189
+     - yes
+   * - 2, 4, 6, 10, 12, 14
+     - ``clk``
+     - 1,190
+     - no
+   * - 1, 3, 5, 7, 9, 11, 13, 15
+     - ``clk``
+     - 1,191
+     - yes
+   * - 16
+     - ``ring_clk``
+     - 50
+     - no
+
+An inverted chain gives each bit complemented at ``scan_out``. The lengths and polarities come from the
+project's scan shift check on the r19 build, which shifted 256 bits through every chain. The chains hold
+19,096 flops, 13,240 of them in the tiles, and at 100 MHz the longest shifts in 11.91 us.
+
+.. list-table:: Test hookup
+   :header-rows: 1
+
+   * - Port
+     - Func
+     - Test
+   * - ``test_mode``
+     - 0
+     - 1 throughout, which bypasses both reset synchronizers
+   * - ``scan_en``
+     - 0
+     - 1 while shifting, also the test enable of every clock gate
+   * - ``clk``, ``ring_clk``
+     - 1.125 GHz, 250 MHz
+     - 100 MHz each
+   * - ``rst_n``, ``ring_rst_n``
+     - as in Clocks and resets
+     - 1 while shifting, driven straight to the registers
+   * - ``scan_in[16:0]``
+     - not used, may be tied
+     - chain inputs
+   * - ``scan_out[16:0]``
+     - driven by the last flop of each chain, may be left open
+     - chain outputs
+
+While ``scan_en`` is low the scan inputs reach only the deselected side of the scan muxes, so in func they
+may be tied or driven by any signal. A capture cycle uses the paths of func, which sign-off timed at 889 ps,
+except for the reset bypass.
+
+Two test paths are timed in no mode. A change of ``scan_en`` is never timed, because func holds it at 0 and
+shift at 1, so the tester lets it settle for a whole shift period before the next edge. With ``test_mode``
+high the reset pins reach the registers through the bypass, and shift holds them at 1, so the tester changes
+``rst_n`` and ``ring_rst_n`` in test only while the clocks are stopped.
+
+Timing views
+============
+
+The Liberty views model the block as the layout tool saw it in func mode, with ``test_mode`` at 0, ``scan_en``
+free and its setup cut, and setup arcs alone on the resets. There is one set of views for both modes, so the
+SoC times shift at 100 MHz from the same arcs. ``test_mode`` and the 32 unread ``load_data`` bits have no arcs.
+
+The layout tool writes these models without the exceptions that are given with ``-through`` or ``-to``.
+``constraints/dba_top.sdc`` has no ``-through`` and no ``set_multicycle_path``, and two false paths with
+``-to``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception left out
+     - Paths it covers
+     - Effect on the views
+   * - ``set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]``
+     - hold of paths launched on ``clk`` into ``ring_clk`` registers
+     - ``scan_en`` keeps a hold arc against ``ring_clk`` that the layout never checked, -103 to -90 ps at SS
+   * - ``set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]``
+     - hold of paths launched on ``ring_clk`` into ``clk`` registers
+     - none at the ports, since no port timed on ``ring_clk`` reaches a ``clk`` register
+
+The two ``set_max_delay`` bounds of the ring crossing also carry ``-to``. They cover only paths between
+registers inside the block, which a Liberty model does not hold. The one port path across the clocks,
+``scan_en`` into the ring node, has its setup cut by a false path given with ``-from`` alone, which the views
+keep.
+
+The views are therefore tighter than the layout at ``scan_en`` alone, by its hold arc against ``ring_clk``.
+The requirement is negative, and the SoC can cut the arc with the same hold false path between ``clk`` and
+``ring_clk`` that the block uses.
+
+What the figures rest on
+========================
+
+Some figures above are estimates, and some checks covered the layout only in part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What was run
+     - Figures it touches
+   * - SRAM views
+     - Typical only, used at every corner with 10% derates each way.
+     - SRAM paths, power, current, IR drop
+   * - DRC of the top
+     - Each draw checks 137 of the 682 windows. The whole run and four more draws with other seeds passed. The
+       draws can overlap, so the share of the die that was checked is not known.
+     - DRC
+   * - LVS
+     - ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and extracted no
+       devices.
+     - LVS
+   * - Timing across the hierarchy
+     - Sign-off timed the top against the tile's Liberty views. Flat timing of both levels is the project's own
+       check (func SS setup +27.8 ps, func FF hold +10.2 ps).
+     - paths between the top and the tiles
+
+No release run of sign-off has been made.

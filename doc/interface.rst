@@ -50,9 +50,9 @@ The block's readies do not depend on the valids in the same cycle, and ``res_val
    * - ``scan_en``
      - in
      - 1
-     - clk
+     - clk, ring_clk
      - south
-     - scan shift enable, also the clock gates' test enable
+     - scan shift enable for the chains of both clocks, also the clock gates' test enable
    * - ``test_mode``
      - in
      - 1

@@ -510,6 +510,8 @@ Reset of the core alone
 
 A core reset aborts the pixel tile in progress and clears the sequencer, the stream parsers and the shadow
 configuration. SRAM contents are not cleared.
+The tiles' kernel registers do not keep their taps through a core reset, so a kernel record must be sent again
+before the next layer that uses the kernel.
 When the reset ends the core reports ``STATUS.config_wait``, and the ring node answers with a replay of the
 whole configuration (without commands).
 Until the replay has landed, ``load_ready`` and ``wgt_ready`` stay low and ``res_valid`` is low.
@@ -554,10 +556,12 @@ Pair 0 feeds tiles 0 and 1, pair 1 tiles 4 and 5, pair 2 tiles 2 and 3, and pair
 The ``dx`` shift exchanges only two lanes each way at each boundary between neighbouring pairs, so the 512-bit row
 never crosses the die.
 The keep-out for the SoC's thermal and process monitor (30 x 30 um, no cells and no routing below M5) sits in the
-north-west quadrant, in the channel between pair 0 and the boundary of tiles 0 and 1, which is widened to about
-34 um in the north half.
+north-west quadrant, in the channel between pair 0 and the boundary of tiles 0 and 1, which is 34 um wide over
+its whole height.
 The distribution registers of tiles 0 and 1 sit north and south of it, and their wires cross it on M5 to M7.
-The load logic sits in the west channel, the weight receiver at its north end and the ring node at its south end.
+The load logic sits in the west channel.
+The weight receiver sits under the weight pins in the middle of the north edge, and the ring node above the ring
+pins in the middle of the south edge.
 The result logic sits at the east end of the strip.
 
 Tiles route M1 to M5 with power pins on M5.

@@ -7,6 +7,7 @@ SYNTH_EFFORT ?= medium
 SYNTH_LEAK_PRICE ?= 0.3
 SYNTH_AIM ?= 0.95
 
-LAYOUT = laypnr -threads $(THREADS) -exit -no_init
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+LAYOUT = LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -threads $(THREADS) -exit -no_init
 
 EQUIVALENCE = tools/eqcheck.sh

@@ -50,7 +50,7 @@ previous_final = detail_route
 define stage_rules
 $(B)/$(1)/$(2).hash: FORCE $(if $(filter floorplan,$(2)),$(B)/$(1)/synth/synth.v $($(1)_MACRO_LEFS),$(B)/$(1)/$(previous_$(2)).odb)
 	@$(STAMP) $$@ $(if $(filter floorplan,$(2)),$(B)/$(1)/synth/synth.v flow/$(1)/floorplan.tcl flow/plan.tcl $($(1)_MACRO_LEFS) $($(1)_MACRO_LIBS),$(B)/$(1)/$(previous_$(2)).odb flow/$(2).tcl) \
-	    flow/open.tcl flow/$(1)/layers.tcl $(wildcard flow/$(1)/$(2).tcl) $($(1)_SDC) $($(1)_MACRO_LIBS) $($(1)_MACRO_LIBS_FAST)
+	    flow/open.tcl $(LAYOUT_HOOKS) flow/$(1)/layers.tcl $(wildcard flow/$(1)/$(2).tcl) $($(1)_SDC) $($(1)_MACRO_LIBS) $($(1)_MACRO_LIBS_FAST)
 
 $(B)/$(1)/$(2).odb: $(B)/$(1)/$(2).hash
 	@mkdir -p $(B)/$(1)/logs
@@ -65,7 +65,7 @@ $(foreach level,tile top,$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(l
 # placed timing at the slow corner
 define timing_rules
 $(B)/$(1)/timing.hash: FORCE $(B)/$(1)/detail_place.odb
-	@$(STAMP) $$@ $(B)/$(1)/detail_place.odb flow/timing.tcl flow/open.tcl flow/$(1)/layers.tcl $(wildcard flow/$(1)/timing.tcl) $($(1)_SDC) $($(1)_MACRO_LIBS)
+	@$(STAMP) $$@ $(B)/$(1)/detail_place.odb flow/timing.tcl flow/open.tcl $(LAYOUT_HOOKS) flow/$(1)/layers.tcl $(wildcard flow/$(1)/timing.tcl) $($(1)_SDC) $($(1)_MACRO_LIBS)
 
 $(B)/$(1)/timing.rpt: $(B)/$(1)/timing.hash
 	LEVEL=$($(1)_TOP) LEVEL_DIR=flow/$(1) STAGE=timing STAGE_DIR=$(B)/$(1) SDC=$($(1)_SDC) \
@@ -77,7 +77,7 @@ $(eval $(call timing_rules,top))
 
 # abstract of the routed tile for the top
 $(B)/tile/abstract.hash: FORCE $(B)/tile/final.odb
-	@$(STAMP) $@ $(B)/tile/final.odb flow/abstract.tcl flow/open.tcl flow/tile/layers.tcl $(tile_SDC)
+	@$(STAMP) $@ $(B)/tile/final.odb flow/abstract.tcl flow/open.tcl $(LAYOUT_HOOKS) flow/tile/layers.tcl $(tile_SDC)
 
 $(B)/tile/abstract/dba_tile.lef $(B)/tile/abstract/dba_tile_ss.lib $(B)/tile/abstract/dba_tile_tt.lib $(B)/tile/abstract/dba_tile_ff.lib &: $(B)/tile/abstract.hash
 	@mkdir -p $(B)/tile/abstract
@@ -93,7 +93,7 @@ $(B)/tile/abstract/dba_tile.lef $(B)/tile/abstract/dba_tile_ss.lib $(B)/tile/abs
 # corner reads the same SRAM view. The LEF comes out obstructed on every layer over the whole
 # outline, and we then open M1 to M4 over the keep-out so that the SoC can place its monitor.
 $(B)/top/abstract.hash: FORCE $(B)/top/final.odb $(B)/tile/abstract/dba_tile_ss.lib
-	@$(STAMP) $@ $(B)/top/final.odb $(B)/top/final.def flow/abstract.tcl flow/open.tcl flow/top/layers.tcl $(top_SDC) \
+	@$(STAMP) $@ $(B)/top/final.odb $(B)/top/final.def flow/abstract.tcl flow/open.tcl $(LAYOUT_HOOKS) flow/top/layers.tcl $(top_SDC) \
 	    $(B)/tile/abstract/dba_tile_ss.lib $(B)/tile/abstract/dba_tile_tt.lib $(B)/tile/abstract/dba_tile_ff.lib \
 	    $(B)/tile/abstract/dba_tile.lef scripts/lef_keepout.py
 
@@ -224,7 +224,7 @@ clean-flow:
 
 # equivalence of the placed tile with the RTL, scan enable low
 $(B)/tile/netlist.hash: FORCE $(B)/tile/detail_place.odb
-	@$(STAMP) $@ $(B)/tile/detail_place.odb flow/write_netlist.tcl flow/open.tcl flow/tile/layers.tcl
+	@$(STAMP) $@ $(B)/tile/detail_place.odb flow/write_netlist.tcl flow/open.tcl $(LAYOUT_HOOKS) flow/tile/layers.tcl
 
 $(B)/tile/netlist.v: $(B)/tile/netlist.hash
 	LEVEL=dba_tile LEVEL_DIR=flow/tile STAGE=netlist STAGE_DIR=$(B)/tile SDC=$(tile_SDC) MACRO_LEFS= MACRO_LIBS= \

@@ -157,3 +157,7 @@ set_timing_derate -late -net_delay 1.05
 # The SRAMs have a typical view only, so they get 10% both ways.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_*]
+# Their 50 ps setup and hold checks come from that view too, and what a fast or slow view
+# would give is not known, so the checks take 20% more.
+set_timing_derate -early -cell_check 1.20 [get_lib_cells */fakeram_*]
+set_timing_derate -late -cell_check 1.20 [get_lib_cells */fakeram_*]

@@ -109,7 +109,11 @@ report_clock_skew
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {[info exists hold_missed_only] && $hold_missed_only} {
+    repair_hold_missed $hold_margin
+} else {
+    repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement -verbose
 

@@ -6,7 +6,7 @@ estimate_parasitics -placement
 
 # Area that repair may spend for one percent of the period, set by the level
 if {[info exists area_per_period]} {
-    set_opt_config -area_per_period $area_per_period
+    set_repair_area_price $area_per_period
 }
 # A buffer on every switching port keeps outside loads off the logic.
 buffer_ports

@@ -1,5 +1,6 @@
 # Views of the platform and the level, then the previous stage's database
 
+source $::env(LAYOUT_HOOKS)
 source $::env(LEVEL_DIR)/layers.tcl
 if {[info exists ::env(STAGE_IN)] && [file exists $::env(LEVEL_DIR)/$::env(STAGE).tcl]} {
     source $::env(LEVEL_DIR)/$::env(STAGE).tcl

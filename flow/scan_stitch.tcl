@@ -50,18 +50,30 @@ dict for {clock insts} $flops {
 
 # A chain may not end on a synchronizer's first stage, whose D comes from a port or from a
 # register of another clock.
+# Synthesis may put a buffer or an inverter between the two, so the search walks back through them.
 proc first_stage {inst clock} {
     set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} {
-        return 0
-    }
-    if {[llength [$net getBTerms]]} {
-        return 1
-    }
-    foreach other [$net getITerms] {
-        set source [$other getInst]
-        if {[$other isOutputSignal] && [string match SDFH* [[$source getMaster] getName]]} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver NULL
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set source [$driver getInst]
+        set master [[$source getMaster] getName]
+        if {[string match SDFH* $master]} {
             return [expr {[clock_port [$source findITerm CLK]] ne $clock}]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set net [[$source findITerm A] getNet]
+        } else {
+            return 0
         }
     }
     return 0

@@ -23,3 +23,7 @@ r17,uncommitted,dba_tile,signoff,33.3,,9.5,0,0,1928.8,,whole run SIGNOFF PASS (2
 r17,uncommitted,dba_top,signoff,,,,,,,,only rtl equiv power ir after r16 fixes: all pass; ir VDD 1.42% VSS 1.59%
 r19,67b6048,dba_tile,signoff,33.3,,9.5,0,0,1928.8,13612,clean rebuild on a new machine; whole run SIGNOFF PASS (26 checks); recorded
 r19,67b6048,dba_top,signoff,52.5,,10.5,0,0,4417.3,31846,clean rebuild; tile scan outputs on nets of their own; whole run FAIL on record alone then SIGNOFF PASS (29 checks); recorded
+r20,7c77d60,dba_tile,signoff,33.3,,9.5,0,0,1928.8,13612,tile's own bench as its bench; whole run SIGNOFF PASS (27 checks) and --release PASS (28 checks); recorded
+r21a,uncommitted,dba_top,signoff,,,-1.7,0,,4332.3,30190,hold repair of missed ends only at 5 ps margin; area price at placement; FAIL slack (2 scan hops at FF); run stopped
+r21b,uncommitted,dba_top,signoff,50.0,,10.6,0,0,4343.0,31047,hold margin 15 ps; SRAM checks +20%; FAIL crossings (ring chain ends on a synchronizer's first stage)
+r21c,uncommitted,dba_top,signoff,24.1,,9.8,0,0,4342.2,31065,scan stitching walks through inverters to find a synchronizer; whole run SIGNOFF PASS (29 checks); recorded

@@ -20,17 +20,17 @@ dba_top,bench_lanes,16
 dba_top,bench_layer_cycles,9238
 dba_top,bench_workload_end_ns,42071
 dba_top,bench_workload_start_ns,484
-dba_top,cell_area_um2,4417.3
+dba_top,cell_area_um2,4342.23
 dba_top,core_area_um2,63419
 dba_top,die_area_um2,65645.4
 dba_top,excepted_endpoints,60
 dba_top,exceptions,12
-dba_top,hold_slack_ns,0.010451
+dba_top,hold_slack_ns,0.009806
 dba_top,layer_cycles_at_16_lanes,9238
 dba_top,max_delays_ns,4.889
 dba_top,period_ns,0.889
-dba_top,power_mw,144.193
-dba_top,setup_slack_ns,0.052506
-dba_top,synth_cells,14678
+dba_top,power_mw,144.69
+dba_top,setup_slack_ns,0.024128
+dba_top,synth_cells,14680
 dba_top,timed_endpoints,29827
-dba_top,wire_length_um,397442
+dba_top,wire_length_um,397396

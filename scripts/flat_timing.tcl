@@ -20,6 +20,9 @@ if {$::env(PROPAGATED)} {
     set_propagated_clock [all_clocks]
 }
 
+# scan flops, whose scan inputs shift must time
+set scan_cells [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+
 # the top's parasitics, then the tile's once for each instance
 read_spef $::env(TOP_SPEF)
 set tiles {}
@@ -63,8 +66,21 @@ foreach line [lrange [split $annotation \n] 1 end] {
 }
 puts "drivers without loads or parasitics: $unloaded"
 
+# In shift every scan input must have a hold check, or the mode's figures leave chains out.
 set report [open $::env(REPORT) w]
 set label "$::env(MODE) $::env(CORNER)"
+if {$::env(MODE) eq "shift"} {
+    set untimed 0
+    foreach pin [get_pins -of_objects $scan_cells -filter "lib_pin_name == SI"] {
+        if {[get_property $pin slack_min] > 1e6} {
+            incr untimed
+        }
+    }
+    puts "scan inputs without a hold check: $untimed of [llength $scan_cells]"
+    if {$untimed} {
+        error "$untimed of [llength $scan_cells] scan inputs have no hold check in shift"
+    }
+}
 foreach {check side} {setup max hold min} {
     set line [format "%s %s wns %.1f tns %.1f" $label $check [sta::worst_slack -$side] [sta::total_negative_slack -$side]]
     puts $report $line

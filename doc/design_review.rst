@@ -139,3 +139,25 @@ requirements, and rows DF-n from faults that our own work found.
      - low
      - The tile's scan output gets a net of its own, and the port's old net is removed once empty.
      - sign-off structure check of the top (run r19), and the scan shift check through every chain
+   * - DF-7
+     - The hold repair padded ends that already met the margin, so most of the top's hold buffers sat on
+       paths with over 25 ps to spare, and the SRAM write side held its margin only by that padding.
+     - medium
+     - Hold is repaired only at ends that miss a stated 15 ps margin at the top, and the SRAMs' setup and
+       hold checks take 20% more in the top's SDC.
+     - sign-off slack of the top (runs r21a to r21c), runs/r21 and runs/r22
+   * - DF-8
+     - Scan stitching looked for a synchronizer's first stage only through a register straight on its D pin,
+       so with an inverter between them the ring chain ended on the first stage.
+     - low
+     - Stitching walks back through buffers and inverters to the driving register.
+     - sign-off crossings check of the top (runs r21b and r21c)
+   * - DF-9
+     - The hand-off constraints sourced the sign-off command's helper for the port budgets, and the top's LEF
+       obstructed M1 to M4 over the keep-out, so the SoC team could neither read the SDC nor place its
+       monitor from the views.
+     - medium
+     - The hand-off writes the constraints of each mode and corner as applied, read back to the same
+       slacks, and opens M1 to M4 over the keep-out in the LEF after checking that nothing of the top lies
+       there.
+     - ``make handoff`` (run r24)

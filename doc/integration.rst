@@ -10,8 +10,9 @@ configuration and status runs on ``ring_clk`` at 250 MHz, asynchronous to ``clk`
 pair, ``VDD`` and ``VSS``, which it takes on its M9 straps.
 
 These notes give what the SoC's integrator and the ISP's firmware need beyond the port and register tables of
-the Interface page. Every figure comes from run r19, a clean build of commit ``67b6048`` in which both levels
-signed off in both modes at SS, TT and FF (run record "r19: clean rebuild, and the top signs off").
+the Interface page. Every figure comes from run r24, the release 1.0 build of commit ``86f27cf`` from an empty build
+folder, in which both levels signed off in both modes at SS, TT and FF, with and without the release bars
+(run record "r24: release 1.0").
 Pin and strap positions are read from the routed DEF of that build, in um from the die's south-west corner.
 
 Views
@@ -28,14 +29,21 @@ Views
      - The eleven SRAMs are the kit's fakeram models, which have no layout, so the GDS holds them as empty
        cells for the SoC's memories to fill.
    * - LEF
-     - Pins as below. Obstructions cover M1 to M9 over the whole outline.
+     - Pins as below. Obstructions cover M1 to M9 over the whole outline, except that M1 to M4 are
+       open over the keep-out.
    * - Liberty at SS, TT and FF
      - 0.63 V at 100 C, 0.70 V at 25 C and 0.77 V at 0 C, each written in a session of its own corner.
        Func mode only, see Timing views.
    * - Netlist and SPEF
-     - The routed top, with the tiles and SRAMs as instances.
+     - The routed top, with the tiles and SRAMs as instances, and its parasitics at SS, TT and FF, as
+       sign-off extracted them.
    * - SDC
-     - The top's constraints (``constraints/dba_top.sdc``) for the modes func and shift.
+     - The top's constraints as written (``dba_top.sdc``, which needs the sign-off command's helper for
+       its port budgets), and for each mode and corner as applied (``dba_top_func_ss.sdc`` and so on),
+       which stand alone and time the block to the same slacks.
+   * - Loop-slack report and manifest
+     - The accumulate loop's worst path in each tile instance, and a list of every file with its level,
+       corner or mode, source, commit and sign-off run.
 
 The tile's views stand beside them. They are used only inside the block.
 
@@ -266,23 +274,23 @@ lies over one or two straps of its net. The analysis feeds each rail only there,
 under a bump (the bump's centre and 6 um either side). A sparser or shifted pattern is not covered by these
 figures.
 
-.. list-table:: Supply figures, run r19
+.. list-table:: Supply figures, run r24
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power, workload at TT
-     - 144.2 mW, of which 135.2 mW in the SRAMs and tiles
+     - 144.7 mW, of which 135.7 mW in the SRAMs and tiles
    * - Supply at TT
      - 0.70 V
    * - Mean current in each rail
-     - 206 mA
+     - 207 mA
    * - Mean current per bump
      - 4.2 mA (``VDD``), 4.1 mA (``VSS``)
    * - Static IR drop of the top
-     - ``VDD`` 1.42% (9.9 mV), ``VSS`` 1.59% (11.2 mV), against the specification's 2.5%
+     - ``VDD`` 1.64% (11.5 mV), ``VSS`` 1.60% (11.2 mV), against the specification's 2.5%
    * - Static IR drop, tile added to the top
-     - ``VDD`` 1.57%, ``VSS`` 1.73%, against the specification's 3%
+     - ``VDD`` 1.80%, ``VSS`` 1.74%, against the specification's 3%
 
 The power comes from sign-off's power check over the testbench's workload case, a sustained pass of two pixel
 tiles that lasts 41.6 us. The current is that power over the TT supply. Both are estimates, because the SRAMs
@@ -293,7 +301,7 @@ Keep-out and routing layers
 
 The block routes its signals on M1 to M7 (its top routing layer), and M8 and M9 carry its power mesh over
 the whole outline, with M9 as its supply pin layer. The SoC therefore routes nothing over the block on M1 to
-M9, and the LEF obstructs all nine layers across the outline. Above M9 only the bump layer remains, which
+M9, and the LEF obstructs all nine layers across the outline but for the keep-out below M5. Above M9 only the bump layer remains, which
 carries the supply bumps of the previous section.
 
 The specification sets no halo outside the outline. Inside, the block's cells and rails stop 2.16 um from
@@ -305,9 +313,9 @@ of tiles 0 and 1, at x 72.686 to 102.686 and y 147.675 to 177.675. The keep-out 
 no wiring on M1 to M4. Above it the block uses M5 to M7 for the distribution wires of tiles 0 and 1 and for
 power straps, and M8 and M9 for its mesh.
 
-Note that the LEF does not show the keep-out, since its obstructions cover M1 to M4 there as well. Placing the
-monitor needs an abstract with the keep-out cut from M1 to M4, which this release does not provide. No path
-into the keep-out below M5 is reserved.
+The LEF leaves M1 to M4 open over the keep-out, after the hand-off has checked that no wire, via or cell of
+the block lies inside it. No path into the keep-out below M5 is reserved, so the monitor's connections need a route that is agreed
+for the next layout.
 
 Clocks and resets
 =================
@@ -331,13 +339,13 @@ views give the range of the insertion as the minimum and maximum clock tree path
      - 10 ns
      - 25 ps
      - 8 ps
-     - 363, 267, 213
+     - 387, 284, 226
    * - ``ring_clk``
      - 4.0 ns
      - 10 ns
      - 100 ps (25 ps in shift)
      - 8 ps
-     - 166, 120, 95
+     - 153, 111, 87
 
 Each clock has its own active-low reset, ``rst_n`` for ``clk`` and ``ring_rst_n`` for ``ring_clk``.
 Each enters a two-flop synchronizer, so the internal reset asserts two edges after the pin falls and releases
@@ -478,7 +486,7 @@ k / 2 (827 or 828 flops) and then through the top's own registers to ``scan_out[
      - no
 
 An inverted chain gives each bit complemented at ``scan_out``. The lengths and polarities come from the
-project's scan shift check on the r19 build, which shifted 256 bits through every chain. The chains hold
+project's scan shift check on the r24 build, which shifted 256 bits through every chain. The chains hold
 19,096 flops, 13,240 of them in the tiles, and at 100 MHz the longest shifts in 11.91 us.
 
 .. list-table:: Test hookup

@@ -665,3 +665,37 @@ The top's outline comes from the synthesized areas at 52% (own cells with scan a
 less the tiles and the keep-out), raised to hold the observation bank upright, and the tile's from its cell
 area at 58%. These outlines are the ones to lock.
 
+
+Release 1.0
+===========
+
+Release 1.0 was signed off in run r24, from an empty build folder on a clean checkout of commit
+``86f27cf``. The frozen RTL was not changed. The layout since freeze repairs hold only at ends that miss
+the margin (15 ps at the top), gives the SRAMs' timing checks 20% of margin, and prices area in the top's
+placement repair, so the top's routed figures differ from those above.
+
+.. list-table:: Release figures, run r24
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Routed cells
+     - Cell area (um2)
+     - Setup, hold (ps)
+     - Power at TT (mW)
+   * - ``dba_tile``
+     - 12,344
+     - 13,612
+     - 1,928.8
+     - +33.3, +9.5
+     - 4.68, on the tile's own workload
+   * - ``dba_top`` (own cells)
+     - 14,680
+     - 31,065
+     - 4,342.2
+     - +24.1, +9.8
+     - 144.7, tiles included
+
+Timed flat across the hierarchy, setup at SS closes at +8.6 ps and hold at FF at +10.3 ps, and every
+tile instance's accumulate loop keeps +72.7 ps. Power and IR drop rest on the typical-only SRAM views and
+are estimates.

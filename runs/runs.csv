@@ -27,3 +27,5 @@ r20,7c77d60,dba_tile,signoff,33.3,,9.5,0,0,1928.8,13612,tile's own bench as its 
 r21a,uncommitted,dba_top,signoff,,,-1.7,0,,4332.3,30190,hold repair of missed ends only at 5 ps margin; area price at placement; FAIL slack (2 scan hops at FF); run stopped
 r21b,uncommitted,dba_top,signoff,50.0,,10.6,0,0,4343.0,31047,hold margin 15 ps; SRAM checks +20%; FAIL crossings (ring chain ends on a synchronizer's first stage)
 r21c,uncommitted,dba_top,signoff,24.1,,9.8,0,0,4342.2,31065,scan stitching walks through inverters to find a synchronizer; whole run SIGNOFF PASS (29 checks); recorded
+r24,86f27cf,dba_tile,signoff,33.3,,9.5,0,0,1928.8,13612,release 1.0 from an empty build on a clean checkout; whole run and --release SIGNOFF PASS (28 checks)
+r24,86f27cf,dba_top,signoff,24.1,,9.8,0,0,4342.2,31065,release 1.0 from an empty build on a clean checkout; whole run and --release SIGNOFF PASS (30 checks); own checks pass

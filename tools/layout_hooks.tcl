@@ -10,3 +10,13 @@ proc set_repair_area_price {ratio} {
 proc repair_hold_missed {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# Setup and hold repair of a routed level on extracted wires: laypnr repairs, routes the
+# changed nets, extracts again and takes back rounds that lose. Cells are sized and buffered
+# where they stand, since an ECO may move no released cell.
+proc repair_routed {setup_margin hold_margin rules} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules] \
+        -repair_args {-skip_cell_moves -skip_placing_again} \
+        -hold_args {-hold_missed_only -skip_cell_moves -skip_placing_again}
+}

@@ -2,7 +2,7 @@
 
 include flow/platform.mk
 include tools/tools.mk
--include scripts/checks.mk
+include scripts/checks.mk
 
 B = build/flow
 RTL = $(sort $(wildcard rtl/*.v rtl/*.sv))
@@ -17,6 +17,7 @@ export SLOW_LIBS FAST_LIBS RCX_RULES
 all: timing
 
 include flow/tile/config.mk flow/top/config.mk
+include flow/eco.mk
 
 # synthesis
 define synth_rules
@@ -89,41 +90,53 @@ $(B)/tile/abstract/dba_tile.lef $(B)/tile/abstract/dba_tile_ss.lib $(B)/tile/abs
 	        || { tail -30 $(B)/tile/logs/abstract_$$name.log; exit 1; }; \
 	done
 
-# abstract of the routed top, for the hand-off. The SRAMs' Liberty is typical only, so every
-# corner reads the same SRAM view. The LEF comes out obstructed on every layer over the whole
-# outline, and we then open M1 to M4 over the keep-out so that the SoC can place its monitor.
-$(B)/top/abstract.hash: FORCE $(B)/top/final.odb $(B)/tile/abstract/dba_tile_ss.lib
-	@$(STAMP) $@ $(B)/top/final.odb $(B)/top/final.def flow/abstract.tcl flow/open.tcl $(LAYOUT_HOOKS) flow/top/layers.tcl $(top_SDC) \
+# abstract of a routed top (release 1.0's, or the ECO'd top of 1.1), for the hand-off. The
+# SRAMs' Liberty is typical only, so every corner reads the same SRAM view. The LEF comes out
+# obstructed on every layer over the whole outline, and we then open M1 to M4 over the keep-out
+# so that the SoC can place its monitor.
+define top_abstract_rules
+$(1)/abstract.hash: FORCE $(1)/final.odb $(B)/tile/abstract/dba_tile_ss.lib
+	@$(STAMP) $$@ $(1)/final.odb $(1)/final.def flow/abstract.tcl flow/open.tcl $(LAYOUT_HOOKS) flow/top/layers.tcl $(top_SDC) \
 	    $(B)/tile/abstract/dba_tile_ss.lib $(B)/tile/abstract/dba_tile_tt.lib $(B)/tile/abstract/dba_tile_ff.lib \
 	    $(B)/tile/abstract/dba_tile.lef scripts/lef_keepout.py
 
-$(B)/top/abstract/dba_top.lef $(B)/top/abstract/dba_top_ss.lib $(B)/top/abstract/dba_top_tt.lib $(B)/top/abstract/dba_top_ff.lib &: $(B)/top/abstract.hash
-	@mkdir -p $(B)/top/abstract $(B)/top/logs
+$(1)/abstract/dba_top.lef $(1)/abstract/dba_top_ss.lib $(1)/abstract/dba_top_tt.lib $(1)/abstract/dba_top_ff.lib &: $(1)/abstract.hash
+	@mkdir -p $(1)/abstract $(1)/logs
 	for name in ss tt ff; do \
-	    libs=$$(case $$name in ss) echo "$(SLOW_LIBS)";; tt) echo "$(TYPICAL_LIBS)";; ff) echo "$(FAST_LIBS)";; esac); \
-	    LEVEL=dba_top LEVEL_DIR=flow/top STAGE_DIR=$(B)/top SDC=$(top_SDC) MACRO_LEFS="$(top_MACRO_LEFS)" MACRO_LIBS= \
-	    STAGE=abstract STAGE_IN=$(B)/top/final.odb CORNER=$$name CORNER_LIBS="$$libs" \
-	    CORNER_MACRO_LIBS="$(SRAM_LIBS) $(B)/tile/abstract/dba_tile_$$name.lib" VIEWS_DIR=$(B)/top/abstract \
-	        $(LAYOUT) flow/abstract.tcl > $(B)/top/logs/abstract_$$name.log 2>&1 \
-	        || { tail -30 $(B)/top/logs/abstract_$$name.log; exit 1; }; \
+	    libs=$$$$(case $$$$name in ss) echo "$(SLOW_LIBS)";; tt) echo "$(TYPICAL_LIBS)";; ff) echo "$(FAST_LIBS)";; esac); \
+	    LEVEL=dba_top LEVEL_DIR=flow/top STAGE_DIR=$(1) SDC=$(top_SDC) MACRO_LEFS="$(top_MACRO_LEFS)" MACRO_LIBS= \
+	    STAGE=abstract STAGE_IN=$(1)/final.odb CORNER=$$$$name CORNER_LIBS="$$$$libs" \
+	    CORNER_MACRO_LIBS="$(SRAM_LIBS) $(B)/tile/abstract/dba_tile_$$$$name.lib" VIEWS_DIR=$(1)/abstract \
+	        $(LAYOUT) flow/abstract.tcl > $(1)/logs/abstract_$$$$name.log 2>&1 \
+	        || { tail -30 $(1)/logs/abstract_$$$$name.log; exit 1; }; \
 	done
-	python3 scripts/lef_keepout.py --def $(B)/top/final.def --tech $(TECH_LEF) --lef $(B)/top/abstract/dba_top.lef \
-	    $(CELL_LEFS) $(top_MACRO_LEFS) || { rm -f $(B)/top/abstract/dba_top.lef; exit 1; }
+	python3 scripts/lef_keepout.py --def $(1)/final.def --tech $(TECH_LEF) --lef $(1)/abstract/dba_top.lef \
+	    $(CELL_LEFS) $(top_MACRO_LEFS) || { rm -f $(1)/abstract/dba_top.lef; exit 1; }
+endef
+$(eval $(call top_abstract_rules,$(B)/top))
+$(eval $(call top_abstract_rules,$(E)/top))
 
 # Hand-off set: every view of both levels as sign-off judged them, the loop-slack report and a
 # manifest. It takes the GDS and the sign-off runs as they stand and remakes neither, and the
 # manifest fails where a run is missing, incomplete or of other files. Netlist and SPEF are
 # the sign-off run's own. The level's SDC needs the sign-off command's helper for its port
 # budgets, so each mode at each corner is also written out as the timing session applied it.
+# The release's top is the ECO'd top of release 1.1; HANDOFF_TOP=build/flow/top
+# HANDOFF_TOP_RUN=dba_top HANDOFF_LOOP=build/checks/final/loop_slack.rpt gives release 1.0's.
 H = build/handoff
+HANDOFF_TOP = $(E)/top
+HANDOFF_TOP_RUN = dba_top_eco
+HANDOFF_LOOP = build/checks/eco/loop_slack.rpt
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = ss tt ff
 signoff_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
-handoff_level = $(1).gds=$(B)/$(2)/final.gds $(1).lef=$(B)/$(2)/abstract/$(1).lef $(1).v=$(CHECK_SIGNOFF)/$(1)/layout/final.v \
-    $(1).sdc=$($(2)_SDC) \
-    $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib=$(B)/$(2)/abstract/$(1)_$(corner).lib \
-        $(1)_$(corner).spef=$(CHECK_SIGNOFF)/$(1)/parasitics/$(call signoff_corner,$(corner)).spef)
-HANDOFF_COPIES = $(call handoff_level,dba_top,top) $(call handoff_level,dba_tile,tile) loop_slack.rpt=$(C)/loop_slack.rpt
+# arguments: level, layout folder, sign-off run, SDC
+handoff_level = $(1).gds=$(2)/final.gds $(1).lef=$(2)/abstract/$(1).lef $(1).v=$(CHECK_SIGNOFF)/$(3)/layout/final.v \
+    $(1).sdc=$(4) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib=$(2)/abstract/$(1)_$(corner).lib \
+        $(1)_$(corner).spef=$(CHECK_SIGNOFF)/$(3)/parasitics/$(call signoff_corner,$(corner)).spef)
+HANDOFF_COPIES = $(call handoff_level,dba_top,$(HANDOFF_TOP),$(HANDOFF_TOP_RUN),$(top_SDC)) \
+    $(call handoff_level,dba_tile,$(B)/tile,dba_tile,$(tile_SDC)) loop_slack.rpt=$(HANDOFF_LOOP)
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
     dba_top_$(mode)_$(corner).sdc=$(top_SDC) dba_tile_$(mode)_$(corner).sdc=$(tile_SDC)))
 
@@ -137,11 +150,11 @@ handoff_sdc = for role in write check; do \
 	        || { tail -20 $(H)/logs/$(1)_$${mode}_$${corner}_$$role.log; exit 1; }; \
 	done
 
-handoff: $(B)/top/abstract/dba_top.lef $(B)/tile/abstract/dba_tile.lef loop-slack \
-    $(foreach level,dba_top dba_tile,$(addprefix $(CHECK_SIGNOFF)/$(level)/,report.json layout/final.v parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef))
+handoff: $(HANDOFF_TOP)/abstract/dba_top.lef $(B)/tile/abstract/dba_tile.lef $(HANDOFF_LOOP) \
+    $(foreach run,$(HANDOFF_TOP_RUN) dba_tile,$(addprefix $(CHECK_SIGNOFF)/$(run)/,report.json layout/final.v parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef))
 	@test "$(CHECK_STAGE)" = final || { echo "FAIL the hand-off takes the final layout, not CHECK_STAGE=$(CHECK_STAGE)"; exit 1; }
-	@for level in top tile; do \
-	    test -f $(B)/$$level/final.gds || { echo "FAIL no $(B)/$$level/final.gds: make gds, then sign the level off"; exit 1; }; \
+	@for layout in $(HANDOFF_TOP) $(B)/tile; do \
+	    test -f $$layout/final.gds || { echo "FAIL no $$layout/final.gds: make the layout, then sign the level off"; exit 1; }; \
 	done
 	rm -rf $(H)
 	mkdir -p $(H)/logs
@@ -152,7 +165,7 @@ handoff: $(B)/top/abstract/dba_top.lef $(B)/tile/abstract/dba_tile.lef loop-slac
 	    $(call handoff_sdc,dba_top,$(top_SDC),$(SRAM_LEFS) $(H)/dba_tile.lef,$(SRAM_LIBS) $(H)/dba_tile_$$corner.lib); \
 	    $(call handoff_sdc,dba_tile,$(tile_SDC),,); \
 	done; done
-	python3 scripts/write_manifest.py --out $(H) --signoff $(CHECK_SIGNOFF) \
+	python3 scripts/write_manifest.py --out $(H) --signoff $(CHECK_SIGNOFF) --run dba_top=$(HANDOFF_TOP_RUN) \
 	    --document specification doc/plan.rst --document interface doc/interface.rst --document model model/dba_model.py \
 	    $(HANDOFF_COPIES) $(HANDOFF_SDCS) > $(H)/manifest.txt.partial
 	mv $(H)/manifest.txt.partial $(H)/manifest.txt
@@ -220,7 +233,7 @@ timing: tile top
 FORCE:
 
 clean-flow:
-	rm -rf $(B)
+	rm -rf $(B) build/eco
 
 # equivalence of the placed tile with the RTL, scan enable low
 $(B)/tile/netlist.hash: FORCE $(B)/tile/detail_place.odb
@@ -254,9 +267,12 @@ check-targets: check-targets-tile check-targets-top
 # sign-off: the bench and the early constraint checks on the placed layouts
 SIGNOFF_OUT = build/signoff-ci
 
-bench:
-	signoff run signoff/dba_top.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/bench
-	signoff run signoff/dba_tile.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/bench_tile
+bench: eco-src
+	status=0; \
+	signoff run signoff/dba_top.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/bench || status=1; \
+	signoff run signoff/dba_tile.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/bench_tile || status=1; \
+	signoff run signoff/dba_top_eco.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/bench_eco || status=1; \
+	exit $$status
 
 early: $(B)/tile/detail_place.odb $(B)/top/detail_place.odb
 	signoff run signoff/dba_tile.toml --early $(B)/tile/detail_place.def -j 4 --out $(SIGNOFF_OUT)/early_tile
@@ -270,13 +286,19 @@ signoff-tile: $(B)/tile/final.gds
 signoff-top: $(B)/top/final.gds
 	signoff run signoff/dba_top.toml -j 8
 
+# Release 1.1 is the ECO'd top, made from release 1.0's routed top and its sign-off
+# parasitics, so 1.0 is signed off first.
+signoff-eco: $(E)/top/final.gds
+	signoff run signoff/dba_top_eco.toml -j 8
+
+SIGNOFF_STEPS = signoff-tile signoff-top eco signoff-eco own-checks own-checks-eco handoff
+
 signoff: clean-flow
 	$(MAKE) gds
 	status=0; \
-	$(MAKE) signoff-tile || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -q own-checks > /dev/null 2>&1; if [ $$? -ne 2 ]; then $(MAKE) own-checks || status=1; fi; \
-	$(MAKE) handoff || status=1; \
+	for step in $(SIGNOFF_STEPS); do \
+	    $(MAKE) $$step || { status=1; echo "== $$step: FAIL"; }; \
+	done; \
 	exit $$status
 
 # the model's own tests, and the committed cases against a fresh run of their generator

@@ -117,14 +117,23 @@ def main():
     parser.add_argument("--out", required=True, help="hand-off folder")
     parser.add_argument("--signoff", required=True, help="folder of the sign-off runs")
     parser.add_argument("--document", nargs=2, action="append", default=[], metavar=("ROLE", "PATH"))
+    parser.add_argument("--run", action="append", default=[], metavar="LEVEL=NAME",
+                        help="sign-off configuration and run of a level, where not of the level's name (an ECO)")
     parser.add_argument("files", nargs="+", metavar="NAME=SOURCE")
     arguments = parser.parse_args()
 
     # the levels, their modes, and which one holds which
     levels = {}
     inside = {}
+    run_names = {"dba_top": "dba_top", "dba_tile": "dba_tile"}
+    for pair in arguments.run:
+        level, _, name = pair.partition("=")
+        if level not in run_names or not name:
+            fail(f"unread run entry {pair}")
+            continue
+        run_names[level] = name
     for level in ("dba_top", "dba_tile"):
-        path = f"signoff/{level}.toml"
+        path = f"signoff/{run_names[level]}.toml"
         try:
             with open(path, "rb") as config:
                 levels[level] = tomllib.load(config)
@@ -136,7 +145,7 @@ def main():
             if macro.get("name") in levels:
                 inside[macro["name"]] = level
 
-    runs = {level: read_run(level, arguments.signoff) for level in levels}
+    runs = {level: read_run(run_names[level], arguments.signoff) for level in levels}
 
     # each file against its source
     rows = []
@@ -159,7 +168,7 @@ def main():
             config_modes = {entry.get("name"): entry.get("sdc") for entry in levels[level].get("mode", [])}
             for checked in [mode] if mode else config_modes:
                 if config_modes.get(checked) != [source]:
-                    fail(f"{name}: signoff/{level}.toml gives mode {checked} the constraints {config_modes.get(checked)}, not {source}")
+                    fail(f"{name}: signoff/{run_names[level]}.toml gives mode {checked} the constraints {config_modes.get(checked)}, not {source}")
             if mode:
                 corner_or_mode = f"{mode} at {CORNERS[suffix]}"
                 slacks[name] = read_back(arguments.out, name, level, source, mode, CORNERS[suffix])
@@ -177,14 +186,14 @@ def main():
                 text = report.read()
             if not text.rstrip().endswith("loop slack: pass"):
                 fail(f"{name} does not end in a pass")
-            timed = [other for other in levels if os.path.join(arguments.signoff, other) in text]
+            timed = [run_names[other] for other in levels if os.path.join(arguments.signoff, run_names[other]) in text]
             origin = ", ".join(timed) + " (their netlists and SS parasitics)" if timed else "none: the layout's own extraction"
         else:
-            owners = [other for other, run in runs.items() if run and source in run["inputs"]]
+            owners = [run_names[other] for other, run in runs.items() if run and source in run["inputs"]]
             if owners:
                 origin = ", ".join(owners) + " (judged this file)"
-            elif source.startswith(os.path.join(arguments.signoff, level) + os.sep):
-                origin = f"{level} (written by the run)"
+            elif source.startswith(os.path.join(arguments.signoff, run_names[level]) + os.sep):
+                origin = f"{run_names[level]} (written by the run)"
             else:
                 origin = f"{level} (made from the layout it judged)"
         use = f"inside {inside[level]} only" if level in inside else "release"
@@ -258,9 +267,9 @@ def main():
     for level, holder in inside.items():
         lines.append(f"{level} is placed inside {holder}, and its views serve only there.")
     lines += ["", "Sign-off runs", ""]
-    lines.append(f"{'run':<9} {'folder':<22} {'verdict':<8} {'release':<8} {'signoff':<8} {'report.json written':<24} report.json sha256")
+    lines.append(f"{'level':<9} {'run':<12} {'folder':<26} {'verdict':<8} {'release':<8} {'signoff':<8} {'report.json written':<24} report.json sha256")
     for level, run in runs.items():
-        lines.append(f"{level:<9} {run['folder']:<22} {run['verdict']:<8} {'yes' if run['release'] else 'no':<8} "
+        lines.append(f"{level:<9} {run_names[level]:<12} {run['folder']:<26} {run['verdict']:<8} {'yes' if run['release'] else 'no':<8} "
                      f"{run['version']:<8} {run['written']:<24} {run['sha256']}")
     lines.append("")
     lines.append("report.json records no run identifier or time, so the table gives its file time and")
@@ -268,9 +277,9 @@ def main():
     lines.append("recorded as its input matches the file as it stands.")
     for level, run in runs.items():
         if run["changed"]:
-            lines.append(f"These inputs of the {level} run have changed since: {', '.join(run['changed'])}.")
+            lines.append(f"These inputs of the {run_names[level]} run have changed since: {', '.join(run['changed'])}.")
         else:
-            lines.append(f"All {len(run['inputs'])} inputs of the {level} run are unchanged since.")
+            lines.append(f"All {len(run['inputs'])} inputs of the {run_names[level]} run are unchanged since.")
     lines += ["", "Files", ""]
     views = list(VIEWS.values())
     settings = ["all", *CORNERS.values()] + [f"{mode} at {corner}" for mode in ("func", "shift") for corner in CORNERS.values()]

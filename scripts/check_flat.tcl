@@ -125,14 +125,14 @@ foreach line [read_lines $report] {
     }
 }
 
-# sign-off's extraction serves only while its run is of the layout as it stands
+# Sign-off's extraction serves only while its run is of the layout under check, as it stands.
 set sources {}
 foreach level {dba_top dba_tile} {
-    if {![dict exists $inputs $level] || [llength [dict get $inputs $level]] != 3} {
-        fail "$report names no netlist and parasitics of $level"
+    if {![dict exists $inputs $level] || [llength [dict get $inputs $level]] != 4} {
+        fail "$report names no netlist, parasitics and layout of $level"
         continue
     }
-    lassign [dict get $inputs $level] run netlist spef
+    lassign [dict get $inputs $level] run netlist spef layout
     if {$run eq "layout"} {
         lappend sources $level $netlist $spef "the layout's own extraction"
         continue
@@ -148,6 +148,8 @@ foreach level {dba_top dba_tile} {
         continue
     }
     set layouts 0
+    set judged 0
+    set stale 0
     dict for {path hash} $recorded {
         if {[file extension $path] ne ".def"} {
             continue
@@ -155,12 +157,23 @@ foreach level {dba_top dba_tile} {
         incr layouts
         if {![file exists $path] || [lindex [exec sha256sum $path] 0] ne $hash} {
             fail "the sign-off run in $run timed another layout than $path"
+            set stale 1
+        }
+        if {[file normalize $path] eq [file normalize $layout]} {
+            set judged 1
         }
     }
     if {!$layouts} {
         fail "the sign-off record $run/report.json names no layout"
+    } elseif {!$judged} {
+        fail "the sign-off run in $run is not of $layout, the $level under check"
     }
-    lappend sources $level $netlist $spef "sign-off's extraction, run $run (verdict $verdict)"
+    if {$judged && !$stale} {
+        set origin "sign-off's extraction of $layout, run $run (verdict $verdict)"
+    } else {
+        set origin "sign-off's extraction in run $run, which is not of $layout as it stands"
+    }
+    lappend sources $level $netlist $spef $origin
 }
 
 if {$timed ne {func ss 1}} {

@@ -220,6 +220,52 @@ foreach chain $scan_chains {
     }
     puts "chain $in_port -> $out_port: $length flops[expr {$passed ? " and [lindex $through 0]" : ""}]"
 }
+
+# Chains never mix clocks, and a shift simulation with both clocks in phase would not show it,
+# so each chained flop's clock pin is traced back to its port through buffers and gates.
+proc clock_port {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            set inputs [list [$driver findITerm CLK]]
+        } else {
+            set inputs {}
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend inputs $iterm
+                }
+            }
+        }
+        if {[llength $inputs] != 1} {
+            return ""
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return ""
+}
+set mixed 0
+dict for {name clock} $chained {
+    set traced [clock_port [[[$block findInst $name] findITerm CLK] getNet]]
+    if {$traced ne $clock} {
+        fail "flop $name on a $clock chain is clocked by [expr {$traced eq "" ? "no port found" : $traced}]"
+        incr mixed
+    }
+}
+puts "chain clocks: [expr {[dict size $chained] - $mixed}] of [dict size $chained] chained flops on their chain's clock"
+
 set scan_flops 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {

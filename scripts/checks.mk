@@ -6,47 +6,81 @@ include tools/checks.mk
 
 checks_default_goal := $(.DEFAULT_GOAL)
 
-# Stage of the layout that the checks read, and its parasitics. A stage's own SPEF is taken
-# where the flow wrote one, else the checks extract or estimate theirs.
+# Stage of the layout that the checks read
 CHECK_STAGE ?= final
 CHECK_FLOW = build/flow
-C = build/checks/$(CHECK_STAGE)
-CHECK_PROPAGATED = $(if $(filter cts global_route detail_route eco final,$(CHECK_STAGE)),1,0)
-tile_CHECK_SPEF ?= $(firstword $(wildcard $(CHECK_FLOW)/tile/$(CHECK_STAGE).spef) $(C)/tile/parasitics.spef)
-top_CHECK_SPEF ?= $(firstword $(wildcard $(CHECK_FLOW)/top/$(CHECK_STAGE).spef) $(C)/top/parasitics.spef)
 CHECK_SIGNOFF = build/signoff
 
-CHECK_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/dba_top.json'))['files']))")
-CHECK_CELLS = $(C)/../cells/asap7_cells.v scripts/check_scan_flop.v scripts/check_clock_gate.v
-CHECK_SRAMS = tb/cells/fakeram_256x128.v tb/cells/fakeram_256x64.v
+# The top under check: the flow's top of release 1.0 (CHECK_TOP=flow) or the routed top of
+# release 1.1 after the tile-count ECO (CHECK_TOP=eco), each with its own results folder C. The
+# tile is the flow's in both. Loop slack and the IR sum read each level's sign-off run
+# (tile_CHECK_RUN, top_CHECK_RUN), whose report must carry the level's _CHECK_NAME.
+CHECK_TOP ?= flow
+tile_CHECK_DIR = $(CHECK_FLOW)/tile
+tile_CHECK_RUN = $(CHECK_SIGNOFF)/dba_tile
+tile_CHECK_NAME = dba_tile
+ifeq ($(CHECK_TOP),flow)
+top_CHECK_DIR ?= $(CHECK_FLOW)/top
+top_CHECK_RUN ?= $(CHECK_SIGNOFF)/dba_top
+top_CHECK_NAME = dba_top
+CHECK_DESIGN ?= designs/dba_top.json
+CHECK_TB_CELLS ?= tb/cells
+C = build/checks/$(CHECK_STAGE)
+CHECK_RTL_DIR = build/checks/rtl
+else ifeq ($(CHECK_TOP),eco)
+ifneq ($(CHECK_STAGE),final)
+$(error the ECO'd top is checked at its final stage only, not CHECK_STAGE=$(CHECK_STAGE))
+endif
+top_CHECK_DIR ?= build/eco/tile_count/top
+top_CHECK_RUN ?= $(CHECK_SIGNOFF)/dba_top_eco
+top_CHECK_NAME = dba_top_eco
+CHECK_DESIGN ?= designs/dba_top_eco.json
+CHECK_TB_CELLS ?= build/eco/tile_count/src/tb/cells
+C = build/checks/eco
+CHECK_RTL_DIR = $(C)/rtl
+else
+$(error CHECK_TOP is flow or eco, not $(CHECK_TOP))
+endif
+
+# Parasitics of the stage: its own SPEF where the flow wrote one, else the checks extract or
+# estimate theirs.
+CHECK_PROPAGATED = $(if $(filter cts global_route detail_route eco final,$(CHECK_STAGE)),1,0)
+tile_CHECK_SPEF ?= $(firstword $(wildcard $(tile_CHECK_DIR)/$(CHECK_STAGE).spef) $(C)/tile/parasitics.spef)
+top_CHECK_SPEF ?= $(firstword $(wildcard $(top_CHECK_DIR)/$(CHECK_STAGE).spef) $(C)/top/parasitics.spef)
+
+CHECK_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(CHECK_DESIGN)'))['files']))")
+CHECK_RTL_CELLS = $(wildcard $(CHECK_TB_CELLS)/*.v)
+CHECK_MODELS = build/checks/cells/asap7_cells.v
+CHECK_CELLS = $(CHECK_MODELS) scripts/check_scan_flop.v scripts/check_clock_gate.v
+CHECK_SRAMS = $(CHECK_TB_CELLS)/fakeram_256x128.v $(CHECK_TB_CELLS)/fakeram_256x64.v
 CHECK_NETLISTS = $(C)/tile/netlist.v $(C)/top/netlist.v
 
 .PHONY: own-checks scan-shift scan-shift-tile scan-shift-top reset-known reset-known-rtl reset-known-netlist
-.PHONY: flat-timing loop-slack slvt-share stage-targets ir-sum checks-always
+.PHONY: flat-timing loop-slack slvt-share stage-targets ir-sum checks-always own-checks-eco
 
 checks-always:
 
 # netlist with the scan ports, and parasitics
 $(C)/%/views.hash: checks-always
-	@test -f $(CHECK_FLOW)/$*/$(CHECK_STAGE).odb || { echo "FAIL no $(CHECK_FLOW)/$*/$(CHECK_STAGE).odb"; exit 1; }
-	@scripts/stamp $@ $(CHECK_FLOW)/$*/$(CHECK_STAGE).odb scripts/write_views.tcl
+	@test -f $($*_CHECK_DIR)/$(CHECK_STAGE).odb || { echo "FAIL no $($*_CHECK_DIR)/$(CHECK_STAGE).odb"; exit 1; }
+	@scripts/stamp $@ $($*_CHECK_DIR)/$(CHECK_STAGE).odb scripts/write_views.tcl
 
 $(C)/%/netlist.v $(C)/%/parasitics.spef: $(C)/%/views.hash
 	LEVEL=$($*_TOP) LEVEL_DIR=flow/$* STAGE=views STAGE_DIR=$(C)/$* SDC=$($*_SDC) \
-	MACRO_LIBS="$($*_MACRO_LIBS)" STAGE_IN=$(CHECK_FLOW)/$*/$(CHECK_STAGE).odb \
+	MACRO_LIBS="$($*_MACRO_LIBS)" STAGE_IN=$($*_CHECK_DIR)/$(CHECK_STAGE).odb \
 	NETLIST_OUT=$(C)/$*/netlist.v SPEF_OUT=$(C)/$*/parasitics.spef \
 	    $(CHECK_LAYOUT) scripts/write_views.tcl > $(C)/$*/views.log 2>&1 || (tail -20 $(C)/$*/views.log; exit 1)
 
-$(C)/../cells/asap7_cells.v: scripts/cell_models.sh
+$(CHECK_MODELS): scripts/cell_models.sh
 	scripts/cell_models.sh $@
 
 # scan shift through every chain, the tile's chains inside the top's
 $(C)/tile/chains.txt: $(C)/tile/views.hash scripts/scan_chains.tcl
-	LEVEL_DIR=flow/tile STAGE_IN=$(CHECK_FLOW)/tile/$(CHECK_STAGE).odb CHAINS_OUT=$@ \
+	LEVEL_DIR=flow/tile STAGE_IN=$(tile_CHECK_DIR)/$(CHECK_STAGE).odb CHAINS_OUT=$@ \
 	    $(CHECK_LAYOUT) scripts/scan_chains.tcl > $(C)/tile/chains.log 2>&1 || (tail -20 $(C)/tile/chains.log; exit 1)
 
 $(C)/top/chains.txt: $(C)/top/views.hash $(C)/tile/chains.txt scripts/scan_chains.tcl
-	LEVEL_DIR=flow/top STAGE_IN=$(CHECK_FLOW)/top/$(CHECK_STAGE).odb THROUGH_CHAINS=$(C)/tile/chains.txt CHAINS_OUT=$@ \
+	LEVEL_DIR=flow/top STAGE_IN=$(top_CHECK_DIR)/$(CHECK_STAGE).odb THROUGH_CHAINS=$(C)/tile/chains.txt CHAINS_OUT=$@ \
 	    $(CHECK_LAYOUT) scripts/scan_chains.tcl > $(C)/top/chains.log 2>&1 || (tail -20 $(C)/top/chains.log; exit 1)
 
 scan-shift-tile: $(CHECK_CELLS) $(C)/tile/netlist.v $(C)/tile/chains.txt
@@ -67,10 +101,13 @@ scan-shift:
 
 # no control output unknown after the resets, on the RTL and on the stage's netlists
 reset-known-rtl:
-	@mkdir -p build/checks/rtl
-	$(CHECK_SIMULATION) $(CHECK_RTL) $(wildcard tb/cells/*.v) scripts/reset_known_tb.sv \
-	    --top reset_known_tb > build/checks/rtl/reset_known.log 2>&1; \
-	    status=$$?; grep -E '^(checked|load_ready|scan_out|reset|ERROR|[0-9.]+ ns)' build/checks/rtl/reset_known.log; test $$status -eq 0
+	@for file in $(CHECK_DESIGN) $(CHECK_RTL) $(CHECK_SRAMS); do \
+	    test -f $$file || { echo "FAIL no $$file"; exit 1; }; \
+	done
+	@mkdir -p $(CHECK_RTL_DIR)
+	$(CHECK_SIMULATION) $(CHECK_RTL) $(CHECK_RTL_CELLS) scripts/reset_known_tb.sv \
+	    --top reset_known_tb > $(CHECK_RTL_DIR)/reset_known.log 2>&1; \
+	    status=$$?; grep -E '^(checked|load_ready|scan_out|reset|ERROR|[0-9.]+ ns)' $(CHECK_RTL_DIR)/reset_known.log; test $$status -eq 0
 
 reset-known-netlist: $(CHECK_CELLS) $(CHECK_NETLISTS)
 	$(CHECK_SIMULATION) $(CHECK_CELLS) $(CHECK_SRAMS) $(CHECK_NETLISTS) scripts/reset_known_tb.sv \
@@ -98,31 +135,45 @@ flat-timing: $(foreach run,$(CHECK_RUNS),$(C)/flat/$(run).txt)
 	tclsh scripts/check_flat.tcl timing $^
 
 # The loop slack of each tile instance, timed flat at SS in func mode, is handed over with the
-# layout. A level's netlist and parasitics are sign-off's where its run exists, else the
-# layout's own; LOOP_SIGNOFF= takes the layout's for both.
-LOOP_SIGNOFF ?= $(if $(filter final,$(CHECK_STAGE)),$(CHECK_SIGNOFF))
-loop_run = $(if $(and $(LOOP_SIGNOFF),$(wildcard $(LOOP_SIGNOFF)/$(1)/report.json)),$(LOOP_SIGNOFF)/$(1),layout)
-loop_netlist = $(if $(filter layout,$(call loop_run,$($(1)_TOP))),$(C)/$(1)/netlist.v,$(call loop_run,$($(1)_TOP))/layout/final.v)
-loop_spef = $(if $(filter layout,$(call loop_run,$($(1)_TOP))),$($(1)_CHECK_SPEF),$(call loop_run,$($(1)_TOP))/parasitics/SS.spef)
-LOOP_INPUTS = $(foreach level,tile top,$(call loop_netlist,$(level)) $(call loop_spef,$(level)))
+# layout. At the final stage it takes sign-off's netlists and parasitics of both levels and
+# fails where a run is missing. LOOP_SIGNOFF= takes the layout's own for both.
+LOOP_SIGNOFF ?= $(filter final,$(CHECK_STAGE))
+loop_run = $(if $(LOOP_SIGNOFF),$($(1)_CHECK_RUN),layout)
+loop_netlist = $(if $(LOOP_SIGNOFF),$($(1)_CHECK_RUN)/layout/final.v,$(C)/$(1)/netlist.v)
+loop_spef = $(if $(LOOP_SIGNOFF),$($(1)_CHECK_RUN)/parasitics/SS.spef,$($(1)_CHECK_SPEF))
+LOOP_INPUTS = $(foreach level,tile top,$(call loop_netlist,$(level)) $(call loop_spef,$(level)) \
+    $(if $(LOOP_SIGNOFF),$($(level)_CHECK_RUN)/report.json))
 
 $(C)/loop/inputs.hash: checks-always $(LOOP_INPUTS)
-	@scripts/stamp $@ $(LOOP_INPUTS) $(call loop_run,dba_tile) $(call loop_run,dba_top)
+	@scripts/stamp $@ $(LOOP_INPUTS) $(call loop_run,tile) $(call loop_run,top) \
+	    $(tile_CHECK_DIR)/$(CHECK_STAGE).def $(top_CHECK_DIR)/$(CHECK_STAGE).def
 
 $(C)/loop/func_ss.txt: $(C)/loop/inputs.hash scripts/flat_timing.tcl scripts/loop_slack.tcl flow/tile/timing.tcl constraints/dba_top.sdc
 	MODE=func CORNER=ss CORNER_LIBS="$(SLOW_LIBS)" SRAM_LIBS="$(SRAM_LIBS)" SRAM_LEFS="$(SRAM_LEFS)" \
 	TILE_NETLIST=$(call loop_netlist,tile) TOP_NETLIST=$(call loop_netlist,top) \
 	TILE_SPEF=$(call loop_spef,tile) TOP_SPEF=$(call loop_spef,top) \
-	TILE_RUN=$(call loop_run,dba_tile) TOP_RUN=$(call loop_run,dba_top) LOOP=1 \
+	TILE_RUN=$(call loop_run,tile) TOP_RUN=$(call loop_run,top) \
+	TILE_LAYOUT=$(tile_CHECK_DIR)/$(CHECK_STAGE).def TOP_LAYOUT=$(top_CHECK_DIR)/$(CHECK_STAGE).def LOOP=1 \
 	SDC=constraints/dba_top.sdc PROPAGATED=$(CHECK_PROPAGATED) REPORT=$@ \
 	    $(CHECK_LAYOUT) scripts/flat_timing.tcl > $(C)/loop/func_ss.log 2>&1 || (rm -f $@; tail -20 $(C)/loop/func_ss.log; exit 1)
 
-loop-slack: $(C)/loop/func_ss.txt scripts/check_flat.tcl
-	tclsh scripts/check_flat.tcl loop $< > $(C)/loop_slack.rpt; \
-	    status=$$?; cat $(C)/loop_slack.rpt; test $$status -eq 0
+# The report exists only after a pass, so that the hand-off can take no failed one. The ECO'd
+# top's is also made from here, for the hand-off of release 1.1.
+$(C)/loop_slack.rpt: $(C)/loop/func_ss.txt scripts/check_flat.tcl
+	@rm -f $@
+	tclsh scripts/check_flat.tcl loop $< > $@.partial || { cat $@.partial; exit 1; }
+	mv $@.partial $@
+
+loop-slack: $(C)/loop_slack.rpt
+	@cat $<
+
+ifeq ($(CHECK_TOP),flow)
+build/checks/eco/loop_slack.rpt: checks-always
+	$(MAKE) --no-print-directory $@ CHECK_TOP=eco CHECK_STAGE=final
+endif
 
 # Sign-off's outputs come only from its own runs.
-$(CHECK_SIGNOFF)/%:
+$(CHECK_SIGNOFF)/% $(top_CHECK_RUN)/%:
 	@echo "FAIL $@ is missing: the sign-off run of that level is absent or incomplete"; exit 1
 
 # threshold shares, per tile and over the eight tiles and the top's own cells
@@ -131,9 +182,9 @@ slvt-share: $(CHECK_NETLISTS)
 
 # floorplan and scan targets of the stage
 stage-targets-%:
-	@test -f $(CHECK_FLOW)/$*/$(CHECK_STAGE).odb || { echo "FAIL no $(CHECK_FLOW)/$*/$(CHECK_STAGE).odb"; exit 1; }
+	@test -f $($*_CHECK_DIR)/$(CHECK_STAGE).odb || { echo "FAIL no $($*_CHECK_DIR)/$(CHECK_STAGE).odb"; exit 1; }
 	@mkdir -p $(C)/$*
-	LEVEL=$($*_TOP) LEVEL_DIR=flow/$* SCRIPTS_DIR=scripts STAGE_IN=$(CHECK_FLOW)/$*/$(CHECK_STAGE).odb \
+	LEVEL=$($*_TOP) LEVEL_DIR=flow/$* SCRIPTS_DIR=scripts STAGE_IN=$($*_CHECK_DIR)/$(CHECK_STAGE).odb \
 	    $(CHECK_LAYOUT) scripts/check_targets.tcl > $(C)/$*/targets.log 2>&1; \
 	    status=$$?; grep -E '^(FAIL|utilization|routing|chain|targets|Error)' $(C)/$*/targets.log; test $$status -eq 0
 
@@ -143,9 +194,11 @@ stage-targets:
 	$(MAKE) --no-print-directory stage-targets-top || status=1; \
 	exit $$status
 
-# static IR drop of a tile added to the top's, from the two levels' sign-off reports
+# static IR drop of a tile added to the top's, from the two levels' sign-off reports of the
+# final layouts
 ir-sum:
-	tclsh scripts/check_ir_sum.tcl $(CHECK_SIGNOFF)/dba_tile/report.json $(CHECK_SIGNOFF)/dba_top/report.json
+	tclsh scripts/check_ir_sum.tcl $(tile_CHECK_NAME) $(tile_CHECK_RUN)/report.json $(tile_CHECK_DIR)/final.def \
+	    $(top_CHECK_NAME) $(top_CHECK_RUN)/report.json $(top_CHECK_DIR)/final.def
 
 # Every check runs, so that one miss does not hide the others.
 own-checks:
@@ -155,5 +208,9 @@ own-checks:
 	    $(MAKE) --no-print-directory $$check || { status=1; echo "== $$check: FAIL"; }; \
 	done; \
 	exit $$status
+
+# the same checks on the ECO'd top of release 1.1
+own-checks-eco:
+	$(MAKE) --no-print-directory own-checks CHECK_TOP=eco
 
 .DEFAULT_GOAL := $(checks_default_goal)

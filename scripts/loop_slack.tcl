@@ -5,7 +5,7 @@ source flow/tile/timing.tcl
 # inputs and the constraints as read, for check_flat.tcl to judge
 puts $report [list timed $::env(MODE) $::env(CORNER) $::env(PROPAGATED)]
 foreach level {dba_top dba_tile} key {TOP TILE} {
-    puts $report [list input $level $::env(${key}_RUN) $::env(${key}_NETLIST) $::env(${key}_SPEF)]
+    puts $report [list input $level $::env(${key}_RUN) $::env(${key}_NETLIST) $::env(${key}_SPEF) $::env(${key}_LAYOUT)]
 }
 set constraints [file rootname $::env(REPORT)].sdc
 write_sdc $constraints

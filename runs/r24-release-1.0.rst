@@ -98,5 +98,6 @@ Not run or estimated
 The SRAM views are typical only, so SRAM paths, power and IR drop are estimates. ASAP7 LVS traced metal to
 the cells' pins without device extraction. The top's DRC ran on a draw of 137 of its 682 windows. The
 top's Liberty views leave out ``-through`` and ``-to`` exceptions. No silicon or SoC-level timing was
-run. The tag ``v1.0`` stands on the commit that adds this record and the release figures to the README,
-``doc/plan.rst`` and ``doc/integration.rst``, and changes no input of the build.
+run. Release 1.0 is commit ``a7ff060``, which adds this record and the release figures to the README,
+``doc/plan.rst`` and ``doc/integration.rst`` on top of the build commit ``86f27cf`` and changes no input
+of the build. No tag marks it in the repository.

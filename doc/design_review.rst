@@ -8,6 +8,7 @@ Each row gives the failing case that they showed, its severity, the fix that the
 the test or run that covers it.
 Rows DR-1 to DR-11 come from that review. Rows SR-1 to SR-3 come from a second reading of the plan against the
 requirements, and rows DF-n from faults that our own work found.
+Rows ER-1 to ER-5 are faults found in the plan of the release 1.1 ECO (the tile count).
 
 .. list-table::
    :header-rows: 1
@@ -161,3 +162,38 @@ requirements, and rows DF-n from faults that our own work found.
        slacks, and opens M1 to M4 over the keep-out in the LEF after checking that nothing of the top lies
        there.
      - ``make handoff`` (run r24)
+   * - ER-1
+     - A pixel tile whose last result beat moves in an abort cycle is delivered but not counted. While tile N
+       sends its results, the next layer record arrives with a bad header, and the sequencer raises abort a
+       cycle later. ``res_valid`` is not gated by abort, so the last beat moves, but abort clears the result
+       transmitter's done pulse that the count was to take, and the count stays at N - 1.
+     - low
+     - The count takes a pulse registered off ``res_valid & res_ready & res_last`` at the port alone, which only a
+       core reset clears.
+     - the ECO bench's record-error test
+   * - ER-2
+     - ``clear_status`` also cleared the count, so a clear written while a pixel tile finished raced its last
+       beat, and the firmware could not tell whether that tile had been counted.
+     - medium
+     - Only a core reset clears the count, and the firmware reads differences modulo 256.
+     - the ECO bench's clear_status test
+   * - ER-3
+     - The ECO's crossing entries did not name the new ring copy of the count.
+     - low
+     - The status handshake's crossing entries name ``count_copy`` and ``status_current`` beside
+       ``status_copy``.
+     - the crossings check of the dba_top_eco sign-off run
+   * - ER-4
+     - ``TILE_COUNT`` read a false 0 after a ring reset. With the count at 37 the ring resets, and a read 5
+       ``ring_clk`` cycles after the reset ends returns 0, because the first status transfer lands about 14
+       cycles after it.
+     - low
+     - ``STATUS.current`` (bit 6) is 0 from a ring reset until the first status lands, and the firmware ignores
+       ``TILE_COUNT`` while it is 0.
+     - the ECO bench's ring-reset read test
+   * - ER-5
+     - Hold repair limited to the cells that the ECO touched left the rest of the top unchecked against
+       the margin after the change was routed.
+     - medium
+     - Timing is repaired over the whole top, with hold at the 15 ps margin.
+     - the dba_top_eco whole sign-off run and the flat timing check on the ECO'd top

@@ -5,6 +5,10 @@ Interface
 This page gives what is seen at the ports of ``dba_top`` and ``dba_tile`` and in the ring registers, and what
 happens where requests meet on one resource.
 The function and the data formats are in :doc:`plan`.
+It holds for both releases of the top.
+Release 1.1 adds the ``TILE_COUNT`` register and ``STATUS`` bit 6, and every place that depends on them names
+release 1.1. Release 1.0, the released design, reads 0 at address 3 and in ``STATUS`` bit 6.
+The ports of both levels are the same in both releases.
 
 Top-level ports
 ===============
@@ -319,7 +323,12 @@ The ring master waits 4 ``ring_clk`` cycles after ``ring_rst_n`` rises before se
      - read
      - 0 until the first status crosses
      - the core's status, below
-   * - 3 to 15
+   * - 3
+     - ``TILE_COUNT``
+     - read
+     - 0 until the first status crosses
+     - 7:0: pixel tiles whose last result beat has moved, modulo 256 (release 1.1); release 1.0 reads 0
+   * - 4 to 15
      - none
      - read 0
      -
@@ -349,15 +358,57 @@ The ring master waits 4 ``ring_clk`` cycles after ``ring_rst_n`` rises before se
    * - 5
      - ``config_wait``
      - the core waits for the configuration replay
-   * - 7:6
+   * - 6
+     - ``current``
+     - release 1.1: a status has crossed since the last ring reset; release 1.0 reads 0
+   * - 7
      - none
      - 0
 
 ``STATUS`` reads the last status that crossed from the core, at most about 16 ``ring_clk`` cycles old.
+In release 1.1 the same transfer carries the tile count.
 ``restart`` ends the discarding state, and when the block is not discarding it aborts the pixel tile in progress
 and returns the sequencer and both parsers to a record boundary, as a core reset would but keeping the
 configuration and the status.
 A ``restart`` drops ``res_valid`` even in mid-result, so the ISP stops its result receiver first.
+
+Tile count
+----------
+
+Release 1.1 counts pixel tiles in a ``clk`` register of the core.
+It counts every ``clk`` edge where ``res_valid``, ``res_ready`` and ``res_last`` are all 1 at the ports, and the
+count rises one cycle after that edge. It wraps from 255 to 0.
+Only a core reset clears it, so the firmware reads differences modulo 256 (a read of 250 followed by a read of
+3 means 9 more tiles).
+The ring node keeps its own copy, loaded with ``STATUS`` by every status transfer, and ``TILE_COUNT`` reads
+that copy.
+The firmware must ignore ``TILE_COUNT`` while ``STATUS.current`` is 0.
+Writes to address 3 are ignored and the data byte echoes the register's value, as for ``STATUS``.
+
+.. list-table:: What changes the tile count (release 1.1)
+   :header-rows: 1
+
+   * - Event
+     - Count (``clk``)
+     - Ring copy
+     - ``current``
+   * - Core reset alone
+     - cleared to 0
+     - keeps the old count until the first status transfer sent after the reset lands, carrying 0
+     - unchanged
+   * - Ring reset alone
+     - keeps counting
+     - cleared to 0 until the first status transfer after the reset lands, about 14 ``ring_clk`` cycles after
+       ``ring_rst_n`` rises
+     - cleared to 0, set to 1 by that transfer
+   * - Both resets (power-up)
+     - cleared to 0
+     - 0
+     - 0 until the first status transfer lands
+   * - ``clear_status``, ``restart``
+     - unchanged
+     - unchanged
+     - unchanged
 
 Where requests meet
 ===================
@@ -393,3 +444,15 @@ Where requests meet
      - as power-up
    * - Observation bank asked for more than a group's cycles of residual reads and save writes
      - the sequencer inserts idle cycles at the group boundary; results are unchanged
+   * - Last result beat in the cycle where a record error or an abort is raised (release 1.1)
+     - the beat moves and the pixel tile is counted
+   * - ``clear_status`` or ``restart`` in the cycle of a last result beat (release 1.1)
+     - the count is not changed by either command, and a last beat that moves is counted; a pixel tile whose
+       result stream ``restart`` cuts short is not counted, because its last beat never moves
+   * - ``TILE_COUNT`` read right after a ring reset alone (release 1.1)
+     - reads 0 with ``STATUS.current`` at 0, and the firmware ignores it; the count returns with the next status
+       transfer
+   * - ``STATUS`` and ``TILE_COUNT`` read in two frames (release 1.1)
+     - the two values can come from two status transfers
+   * - Core reset in mid-traffic (release 1.1)
+     - the count goes to 0, and a pixel tile cut short by the reset is not counted

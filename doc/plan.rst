@@ -699,3 +699,82 @@ placement repair, so the top's routed figures differ from those above.
 Timed flat across the hierarchy, setup at SS closes at +8.6 ps and hold at FF at +10.3 ps, and every
 tile instance's accumulate loop keeps +72.7 ps. Power and IR drop rest on the typical-only SRAM views and
 are estimates.
+
+Release 1.1
+===========
+
+Release 1.1 lets the firmware follow progress and notice a lost pixel tile without watching the result stream.
+It adds one ring register, ``TILE_COUNT`` at address 3, and one status bit, ``STATUS.current`` (bit 6), both
+given in :doc:`interface`.
+The change is made as a functional ECO of the routed release 1.0 top. The tile, its layout and every port of
+both levels stay as they are.
+
+The count is taken from the result port's handshake alone.
+A pulse register (``last_beat``) is set on every ``clk`` edge where ``res_valid``, ``res_ready`` and
+``res_last`` are all 1, and the count (``tile_count``) adds one on the next edge.
+Only a core reset clears them, so an abort, a ``restart`` or a record error in the cycle of a last beat cannot
+lose a beat that moved (ER-1 and ER-2 in :doc:`design_review`).
+The count crosses to ``ring_clk`` in the status handshake, whose held data grows from 6 to 14 bits, with the
+count in bits 13:6.
+On the ring side the status take loads the count into ``count_copy`` beside ``status_copy`` and sets
+``status_current``. A ring reset clears both, so ``current`` tells the firmware whether the copy can be
+trusted (ER-4).
+
+.. list-table:: New registers of release 1.1
+   :header-rows: 1
+
+   * - Register
+     - Flops
+     - Clock
+     - Clock gate
+   * - ``last_beat``
+     - 1
+     - ``clk``
+     - new, open while a last beat is offered or ``last_beat`` is 1
+   * - ``tile_count[7:0]``
+     - 8
+     - ``clk``
+     - new, open while ``last_beat`` is 1
+   * - ``held_data[13:6]`` of the status sender
+     - 8
+     - ``clk``
+     - the sender's held-data gate
+   * - ``count_copy[7:0]``
+     - 8
+     - ``ring_clk``
+     - the status gate
+   * - ``status_current``
+     - 1
+     - ``ring_clk``
+     - the status gate
+
+That is 26 scan flops and two clock gates on ``clk``, each new gate with a leaf buffer behind it as the
+released gates have.
+Every new flop joins a chain of its own clock, just ahead of the nearest released flop of that clock, so that
+no chain changes its ends.
+The ring chain grows from 50 to 59 flops, and the 17 new core flops join chains 7, 8 and 11 of the top
+(1,200, 1,196 and 1,192 flops with the tiles' chains, against 1,189 to 1,191).
+The crossing entry of the status handshake names ``count_copy`` beside ``status_copy`` (ER-3).
+``status_current`` loads a constant and is no crossing.
+
+ECO rules
+---------
+
+Release 1.0 stays buildable exactly as it was released.
+Its RTL, benches and layout scripts are not edited, so ``make`` still rebuilds release 1.0 byte for byte.
+The RTL and bench changes are kept as patches under ``eco/tile_count/``, written for ``patch -p1`` from the
+project root, and ``make eco-src`` applies them to a copy of ``rtl/``, ``tb/``, ``tests/`` and ``model/`` under
+``build/eco/tile_count/src/``.
+The patched top is synthesized with the release's script and settings.
+
+A scripted ECO stage then opens the routed release 1.0 database, adds the new registers and the logic around
+them, stitches the new flops into their chains and routes the change.
+Timing is repaired over the whole top on extracted wires, in one session that times the functional paths and
+the scan hops together, with hold at the 15 ps margin of release 1.0 and setup at the released top's own
+worst slack, so that the ECO costs none. Repair limited to the touched cells is not enough, because the
+router also moves neighbouring wires and the new registers load existing clock leaves (ER-5).
+The ECO'd top is signed off with its own configuration, ``signoff/dba_top_eco.toml``, whose ``[frozen]`` table
+compares it against the routed release 1.0 top.
+The flat timing check across the hierarchy is run again on the ECO'd top.
+The cell count, area, slacks and power of release 1.1 will come from that sign-off run and the flat timing
+check.

@@ -58,18 +58,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +case=workload",
-      "+case=smoke +seed=1",
-      "+case=random_a +seed=2",
-      "+case=random_b +test=reset_load +seed=3",
-      "+case=random_c +test=reset_record +seed=4",
-      "+case=dr2_boundary +test=reset_result +seed=5",
-      "+case=dr3_flat +test=ring_reset +seed=6",
-      "+case=dr4_motion +test=kernel_hold +seed=7",
-      "+case=dr5_two_tiles +seed=8 +wgt_after=64",
-      "+case=separate_x +case2=smoke +test=config +seed=9",
-      "+case=smoke +case2=record_error +case3=load_error +test=errors +seed=10",
-      "+case=random_b +seed=12 +gap=60 +stall=85"
+      "+test=workload +case=workload +cases=build/eco/tile_count/src/tests/cases",
+      "+case=smoke +case2=short_tiles +test=tile_count +seed=1 +cases=build/eco/tile_count/src/tests/cases",
+      "+case=random_a +seed=2 +cases=build/eco/tile_count/src/tests/cases",
+      "+case=random_b +test=reset_load +seed=3 +cases=build/eco/tile_count/src/tests/cases",
+      "+case=random_c +test=reset_record +seed=4 +cases=build/eco/tile_count/src/tests/cases",
+      "+case=dr2_boundary +test=reset_result +seed=5 +cases=build/eco/tile_count/src/tests/cases",
+      "+case=dr3_flat +test=ring_reset +seed=6 +cases=build/eco/tile_count/src/tests/cases",
+      "+case=dr4_motion +test=kernel_hold +seed=7 +cases=build/eco/tile_count/src/tests/cases",
+      "+case=dr5_two_tiles +seed=8 +wgt_after=64 +cases=build/eco/tile_count/src/tests/cases",
+      "+case=separate_x +case2=smoke +test=config +seed=9 +cases=build/eco/tile_count/src/tests/cases",
+      "+case=smoke +case2=record_error +case3=load_error +test=errors +seed=10 +cases=build/eco/tile_count/src/tests/cases",
+      "+case=random_b +seed=12 +gap=60 +stall=85 +cases=build/eco/tile_count/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",

@@ -170,19 +170,23 @@ Rows ER-1 to ER-5 are faults found in the plan of the release 1.1 ECO (the tile 
      - low
      - The count takes a pulse registered off ``res_valid & res_ready & res_last`` at the port alone, which only a
        core reset clears.
-     - the ECO bench's record-error test
+     - the ECO bench's ``tile_count`` run: a layer header with a reserved code is offered while the last result
+       beat is held, at several offsets, and ``TILE_COUNT`` is compared with the tiles received
    * - ER-2
      - ``clear_status`` also cleared the count, so a clear written while a pixel tile finished raced its last
        beat, and the firmware could not tell whether that tile had been counted.
      - medium
      - Only a core reset clears the count, and the firmware reads differences modulo 256.
-     - the ECO bench's clear_status test
+     - the ECO bench's ``tile_count`` run: ``clear_status`` written in mid-traffic and on the cycle of a last
+       beat
    * - ER-3
-     - The ECO's crossing entries did not name the new ring copy of the count.
+     - The status handshake's qualified crossing named only ``status_copy`` as its destination, so the
+       crossing into the new count copy matched no entry and the crossings check failed. The planned ECO
+       configuration also left out the top's other unlocked sections.
      - low
-     - The status handshake's crossing entries name ``count_copy`` and ``status_current`` beside
-       ``status_copy``.
-     - the crossings check of the dba_top_eco sign-off run
+     - The ECO's configuration repeats every unlocked section of the top's, and the status handshake's
+       crossing entry names ``count_copy`` beside ``status_copy``.
+     - the crossings check of the ``dba_top_eco`` sign-off runs (r25, r26)
    * - ER-4
      - ``TILE_COUNT`` read a false 0 after a ring reset. With the count at 37 the ring resets, and a read 5
        ``ring_clk`` cycles after the reset ends returns 0, because the first status transfer lands about 14
@@ -190,10 +194,13 @@ Rows ER-1 to ER-5 are faults found in the plan of the release 1.1 ECO (the tile 
      - low
      - ``STATUS.current`` (bit 6) is 0 from a ring reset until the first status lands, and the firmware ignores
        ``TILE_COUNT`` while it is 0.
-     - the ECO bench's ring-reset read test
+     - the ECO bench's ``ring_reset`` run: ``STATUS`` and ``TILE_COUNT`` read in the first allowed cycle after a
+       ring reset alone, and again once ``current`` rises
    * - ER-5
-     - Hold repair limited to the cells that the ECO touched left the rest of the top unchecked against
-       the margin after the change was routed.
+     - Hold repair limited to the cells that the ECO touched. The router also moves neighbouring wires and
+       clock trunks, and new flops load existing clock leaves, so endpoints that the ECO did not edit shift,
+       while release 1.0 keeps about +10 ps of hold at FF and +8.6 ps of flat setup at SS.
      - medium
-     - Timing is repaired over the whole top, with hold at the 15 ps margin.
-     - the dba_top_eco whole sign-off run and the flat timing check on the ECO'd top
+     - After the incremental route the whole top is timed again on extracted wires, and setup and hold are
+       repaired over it in both modes, with hold at the 15 ps margin of release 1.0.
+     - the whole ``dba_top_eco`` sign-off run and the flat timing check on the ECO'd top (r26)

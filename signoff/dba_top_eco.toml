@@ -52,7 +52,7 @@ modes = ["func"]
 reason = "the ring reset input is asynchronous and enters the two-flop reset synchronizer"
 
 [power]
-workload = "test=workload,case=workload"
+workload = "test=workload,case=workload,cases=cases"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 # The SoC feeds the M9 straps through 16 um bumps on a 25 um checkerboard, VDD and VSS

@@ -34,3 +34,22 @@ dba_top,setup_slack_ns,0.024128
 dba_top,synth_cells,14680
 dba_top,timed_endpoints,29827
 dba_top,wire_length_um,397396
+dba_top_eco,bench_cycles,46779
+dba_top_eco,bench_lanes,16
+dba_top_eco,bench_layer_cycles,9238
+dba_top_eco,bench_workload_end_ns,42243
+dba_top_eco,bench_workload_start_ns,657
+dba_top_eco,cell_area_um2,4361.71
+dba_top_eco,core_area_um2,63419
+dba_top_eco,die_area_um2,65645.4
+dba_top_eco,excepted_endpoints,92
+dba_top_eco,exceptions,12
+dba_top_eco,hold_slack_ns,0.013383
+dba_top_eco,layer_cycles_at_16_lanes,9238
+dba_top_eco,max_delays_ns,4.889
+dba_top_eco,period_ns,0.889
+dba_top_eco,power_mw,144.698
+dba_top_eco,setup_slack_ns,0.023392
+dba_top_eco,synth_cells,14760
+dba_top_eco,timed_endpoints,29934
+dba_top_eco,wire_length_um,398708

@@ -10,9 +10,11 @@ configuration and status runs on ``ring_clk`` at 250 MHz, asynchronous to ``clk`
 pair, ``VDD`` and ``VSS``, which it takes on its M9 straps.
 
 These notes give what the SoC's integrator and the ISP's firmware need beyond the port and register tables of
-the Interface page. Every figure comes from run r24, the release 1.0 build of commit ``86f27cf`` from an empty build
-folder, in which both levels signed off in both modes at SS, TT and FF, with and without the release bars
-(run record "r24: release 1.0").
+the Interface page. They describe release 1.1, whose top is the release 1.0 top with the pixel-tile count added
+by a functional ECO, and whose ports, pins, outline and supplies are those of release 1.0. Figures come from
+run r24, the release 1.0 build of commit ``86f27cf`` from an empty build folder, in which both levels signed
+off in both modes at SS, TT and FF, with and without the release bars (run record "r24: release 1.0"), except
+where the section Release 1.1 gives the figures of run r26 that the ECO changed.
 Pin and strap positions are read from the routed DEF of that build, in um from the die's south-west corner.
 
 Views
@@ -367,11 +369,13 @@ power-up.
 3. Wait 4 ``ring_clk`` cycles after ``ring_rst_n`` rises before the first ring byte.
 4. Read ``STATUS`` until ``abort`` and ``discarding`` read 1 and ``config_wait`` reads 0. The ring node's
    replay of the configuration has then landed in the core. ``STATUS`` reads 0 until the first status has
-   crossed from the core, so a read of 0 alone does not show this.
+   crossed from the core, so a read of 0 alone does not show this. From release 1.1 on, ``STATUS.current``
+   reads 1 once a status has crossed since the ring reset.
 5. Stop the load and weight senders and let them drain. While it is discarding, the block takes every beat and
    drops it.
 6. Write ``CTRL``.
-7. Write ``COMMAND`` with ``restart`` and ``clear_status`` (0x03), and read ``STATUS`` until it reads 0.
+7. Write ``COMMAND`` with ``restart`` and ``clear_status`` (0x03), and read ``STATUS`` until bits 5:0 read 0
+   (release 1.1 reads 0x40 then, with ``current`` set).
 8. Send the kernel record on the weight stream, then the layer records of the pass, and load the first pixel
    tile. Each pixel tile returns 64 result beats.
 
@@ -556,6 +560,46 @@ The views are therefore tighter than the layout at ``scan_en`` alone, by its hol
 The requirement is negative, and the SoC can cut the arc with the same hold false path between ``clk`` and
 ``ring_clk`` that the block uses.
 
+Release 1.1
+===========
+
+Release 1.1 adds ``TILE_COUNT`` at ring address 3 and ``STATUS.current`` (bit 6), given in the Interface page.
+Firmware that polls ``STATUS`` for 0 must mask bit 6, which reads 1 once a status has crossed. The ports, the
+pins and their layers, the outline, the keep-out, the supply straps and the tile are those of release 1.0, and
+the hand-off views of release 1.1 come from the ECO'd top (the manifest names its sign-off run,
+``dba_top_eco``).
+
+.. list-table:: What the ECO changed, runs r24 and r26
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Top's own cells, routed
+     - 31,065
+     - 31,218 (182 added, 29 removed, none moved)
+   * - Setup at SS, top
+     - +24.1 ps
+     - +23.4 ps
+   * - Hold at FF, top
+     - +9.8 ps
+     - +13.4 ps
+   * - Power of the top on the workload at TT
+     - 144.7 mW
+     - 144.7 mW
+   * - Static IR drop of the top, VDD and VSS
+     - 1.64% and 1.60%
+     - 1.64% and 1.60%
+   * - Scan chain 16 (``ring_clk``)
+     - 50 flops, not inverted
+     - 59 flops, inverted
+   * - Scan chains 7, 8 and 11
+     - 1,191, 1,189 and 1,191 flops, all three inverted
+     - 1,200, 1,196 and 1,192 flops, none inverted
+
+The other chains keep their lengths and polarities. The 26 new scan flops bring the chains to 19,122 flops,
+and the longest now shifts in 12.00 us at 100 MHz.
+
 What the figures rest on
 ========================
 
@@ -580,7 +624,5 @@ Some figures above are estimates, and some checks covered the layout only in par
      - LVS
    * - Timing across the hierarchy
      - Sign-off timed the top against the tile's Liberty views. Flat timing of both levels is the project's own
-       check (func SS setup +27.8 ps, func FF hold +10.2 ps).
+       check (func SS setup +8.6 ps, func FF hold +10.3 ps, in r24 and r26 alike).
      - paths between the top and the tiles
-
-No release run of sign-off has been made.

@@ -776,5 +776,7 @@ router also moves neighbouring wires and the new registers load existing clock l
 The ECO'd top is signed off with its own configuration, ``signoff/dba_top_eco.toml``, whose ``[frozen]`` table
 compares it against the routed release 1.0 top.
 The flat timing check across the hierarchy is run again on the ECO'd top.
-The cell count, area, slacks and power of release 1.1 will come from that sign-off run and the flat timing
-check.
+In run r26 the ECO added 182 cells (134 of its logic and clock buffers, 48 of repair), removed 29 and moved
+none, and rerouted 372 nets. The ECO'd top signs off at +23.4 ps of setup at SS and +13.4 ps of hold at FF,
+against +24.1 and +9.8 ps for release 1.0, and flat timing across the hierarchy stays at +8.6 ps and
++10.3 ps. Power (144.7 mW) and IR drop are unchanged to the figures given, and remain estimates.

@@ -29,3 +29,9 @@ r21b,uncommitted,dba_top,signoff,50.0,,10.6,0,0,4343.0,31047,hold margin 15 ps; 
 r21c,uncommitted,dba_top,signoff,24.1,,9.8,0,0,4342.2,31065,scan stitching walks through inverters to find a synchronizer; whole run SIGNOFF PASS (29 checks); recorded
 r24,86f27cf,dba_tile,signoff,33.3,,9.5,0,0,1928.8,13612,release 1.0 from an empty build on a clean checkout; whole run and --release SIGNOFF PASS (28 checks)
 r24,86f27cf,dba_top,signoff,24.1,,9.8,0,0,4342.2,31065,release 1.0 from an empty build on a clean checkout; whole run and --release SIGNOFF PASS (30 checks); own checks pass
+r25a,uncommitted,dba_top_eco,signoff,15.8,,0.0,,0,4363.9,,ECO trial: 211 cells added; FAIL parasitics (new registers' names unescaped); clocks (port skew of last_beat 65.8 ps); frozen (29 swept gates not excepted); bench (release 1.0 bench)
+r25b,uncommitted,dba_top_eco,signoff,9.8,,13.4,,0,4361.5,,leaf buffer behind new clock gates; reset bypass kept; names escaped; FAIL frozen and bench; setup lost 14 ps on the res_ready port path
+r25c,59b482f,dba_top_eco,signoff,23.4,,13.4,,0,4361.7,31218,repair aims at the released setup slack; 182 cells added, 29 removed, 372 nets rerouted; every check that does not run the bench passes
+r26,caf4533,dba_tile,signoff,33.3,,9.5,0,0,1928.8,13612,release 1.1 from an empty build on a clean checkout; whole run and --release SIGNOFF PASS (28 checks); GDS the same bytes as r24
+r26,caf4533,dba_top,signoff,24.1,,9.8,0,0,4342.2,31065,release 1.0 top rebuilt in the release 1.1 build; whole run SIGNOFF PASS (30 checks); GDS the same bytes as r24
+r26,caf4533,dba_top_eco,signoff,23.4,,13.4,0,0,4361.7,31218,release 1.1 ECO'd top; whole run and --release SIGNOFF PASS (31 checks); 182 cells added, 29 removed, 372 nets rerouted; own checks pass

@@ -195,7 +195,7 @@ def main():
             elif source.startswith(os.path.join(arguments.signoff, run_names[level]) + os.sep):
                 origin = f"{run_names[level]} (written by the run)"
             else:
-                origin = f"{level} (made from the layout it judged)"
+                origin = f"{run_names[level]} (made from the layout it judged)"
         use = f"inside {inside[level]} only" if level in inside else "release"
         if extension == ".sdc" and not mode:
             use += ", with the sign-off helper"

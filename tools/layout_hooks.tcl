@@ -20,3 +20,9 @@ proc repair_routed {setup_margin hold_margin rules} {
         -repair_args {-skip_cell_moves -skip_placing_again} \
         -hold_args {-hold_missed_only -skip_cell_moves -skip_placing_again}
 }
+
+# Extraction for the timer in the same session; -for_timing is laypnr's own option, which
+# hands the parasitics to the timer without a SPEF file.
+proc extract_for_timing {rules} {
+    extract_parasitics -for_timing -ext_model_file $rules
+}

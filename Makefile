@@ -13,11 +13,12 @@ export PLATFORM_DIR TECH_LEF RC_SCRIPT THREADS
 export CELL_LEFS DONT_USE_CELLS
 export SLOW_LIBS FAST_LIBS RCX_RULES
 
-.PHONY: all synth tile top timing gds handoff signoff signoff-tile signoff-top pictures ci model-check bench check-design check-targets equivalence early clean-flow FORCE
+.PHONY: all synth tile top timing gds handoff signoff signoff-tile signoff-top signoff-eco signoff-recovered pictures ci model-check bench check-design check-targets equivalence early clean-flow FORCE
 all: timing
 
 include flow/tile/config.mk flow/top/config.mk
 include flow/eco.mk
+include flow/recover.mk
 
 # synthesis
 define synth_rules
@@ -90,7 +91,7 @@ $(B)/tile/abstract/dba_tile.lef $(B)/tile/abstract/dba_tile_ss.lib $(B)/tile/abs
 	        || { tail -30 $(B)/tile/logs/abstract_$$name.log; exit 1; }; \
 	done
 
-# abstract of a routed top (release 1.0's, or the ECO'd top of 1.1), for the hand-off. The
+# abstract of a routed top (release 1.0's, or the ECO'd tops of 1.1 and 1.2), for the hand-off. The
 # SRAMs' Liberty is typical only, so every corner reads the same SRAM view. The LEF comes out
 # obstructed on every layer over the whole outline, and we then open M1 to M4 over the keep-out
 # so that the SoC can place its monitor.
@@ -115,18 +116,22 @@ $(1)/abstract/dba_top.lef $(1)/abstract/dba_top_ss.lib $(1)/abstract/dba_top_tt.
 endef
 $(eval $(call top_abstract_rules,$(B)/top))
 $(eval $(call top_abstract_rules,$(E)/top))
+$(eval $(call top_abstract_rules,$(RC)/top))
 
 # Hand-off set: every view of both levels as sign-off judged them, the loop-slack report and a
 # manifest. It takes the GDS and the sign-off runs as they stand and remakes neither, and the
 # manifest fails where a run is missing, incomplete or of other files. Netlist and SPEF are
 # the sign-off run's own. The level's SDC needs the sign-off command's helper for its port
 # budgets, so each mode at each corner is also written out as the timing session applied it.
-# The release's top is the ECO'd top of release 1.1; HANDOFF_TOP=build/flow/top
-# HANDOFF_TOP_RUN=dba_top HANDOFF_LOOP=build/checks/final/loop_slack.rpt gives release 1.0's.
+# The release's top is the recovered top of release 1.2, which also hands over its list of
+# spare cells. HANDOFF_TOP=build/eco/tile_count/top HANDOFF_TOP_RUN=dba_top_eco
+# HANDOFF_LOOP=build/checks/eco/loop_slack.rpt gives release 1.1's, and HANDOFF_TOP=build/flow/top
+# HANDOFF_TOP_RUN=dba_top HANDOFF_LOOP=build/checks/final/loop_slack.rpt release 1.0's.
 H = build/handoff
-HANDOFF_TOP = $(E)/top
-HANDOFF_TOP_RUN = dba_top_eco
-HANDOFF_LOOP = build/checks/eco/loop_slack.rpt
+HANDOFF_TOP = $(RC)/top
+HANDOFF_TOP_RUN = dba_top_recovered
+HANDOFF_LOOP = build/checks/recovered/loop_slack.rpt
+HANDOFF_EXTRA = $(if $(filter $(RC)/top,$(HANDOFF_TOP)),dba_top_spares.txt=$(RC)/top/spares.txt)
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = ss tt ff
 signoff_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
@@ -136,7 +141,7 @@ handoff_level = $(1).gds=$(2)/final.gds $(1).lef=$(2)/abstract/$(1).lef $(1).v=$
     $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib=$(2)/abstract/$(1)_$(corner).lib \
         $(1)_$(corner).spef=$(CHECK_SIGNOFF)/$(3)/parasitics/$(call signoff_corner,$(corner)).spef)
 HANDOFF_COPIES = $(call handoff_level,dba_top,$(HANDOFF_TOP),$(HANDOFF_TOP_RUN),$(top_SDC)) \
-    $(call handoff_level,dba_tile,$(B)/tile,dba_tile,$(tile_SDC)) loop_slack.rpt=$(HANDOFF_LOOP)
+    $(call handoff_level,dba_tile,$(B)/tile,dba_tile,$(tile_SDC)) loop_slack.rpt=$(HANDOFF_LOOP) $(HANDOFF_EXTRA)
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
     dba_top_$(mode)_$(corner).sdc=$(top_SDC) dba_tile_$(mode)_$(corner).sdc=$(tile_SDC)))
 
@@ -267,11 +272,13 @@ check-targets: check-targets-tile check-targets-top
 # sign-off: the bench and the early constraint checks on the placed layouts
 SIGNOFF_OUT = build/signoff-ci
 
+# The recovered top shares the bench of release 1.1, so only its lock and design checks run here.
 bench: eco-src
 	status=0; \
 	signoff run signoff/dba_top.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/bench || status=1; \
 	signoff run signoff/dba_tile.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/bench_tile || status=1; \
 	signoff run signoff/dba_top_eco.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/bench_eco || status=1; \
+	signoff run signoff/dba_top_recovered.toml --only lock,design -j 8 --out $(SIGNOFF_OUT)/lock_recovered || status=1; \
 	exit $$status
 
 early: $(B)/tile/detail_place.odb $(B)/top/detail_place.odb
@@ -291,7 +298,13 @@ signoff-top: $(B)/top/final.gds
 signoff-eco: $(E)/top/final.gds
 	signoff run signoff/dba_top_eco.toml -j 8
 
-SIGNOFF_STEPS = signoff-tile signoff-top eco signoff-eco own-checks own-checks-eco handoff
+# Release 1.2 is recovered from the routed 1.1 top and its sign-off parasitics, so 1.1 is
+# signed off first.
+signoff-recovered: $(RC)/top/final.gds
+	signoff run signoff/dba_top_recovered.toml -j 8
+
+SIGNOFF_STEPS = signoff-tile signoff-top eco signoff-eco recover signoff-recovered own-checks \
+    own-checks-eco own-checks-recovered handoff
 
 signoff: clean-flow
 	$(MAKE) gds

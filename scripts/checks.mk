@@ -11,10 +11,11 @@ CHECK_STAGE ?= final
 CHECK_FLOW = build/flow
 CHECK_SIGNOFF = build/signoff
 
-# The top under check: the flow's top of release 1.0 (CHECK_TOP=flow) or the routed top of
-# release 1.1 after the tile-count ECO (CHECK_TOP=eco), each with its own results folder C. The
-# tile is the flow's in both. Loop slack and the IR sum read each level's sign-off run
-# (tile_CHECK_RUN, top_CHECK_RUN), whose report must carry the level's _CHECK_NAME.
+# The top under check: the flow's top of release 1.0 (CHECK_TOP=flow), the routed top of
+# release 1.1 after the tile-count ECO (CHECK_TOP=eco) or the top of release 1.2 recovered from
+# it (CHECK_TOP=recovered), each with its own results folder C. The tile is the flow's in all
+# three. Loop slack and the IR sum read each level's sign-off run (tile_CHECK_RUN,
+# top_CHECK_RUN), whose report must carry the level's _CHECK_NAME.
 CHECK_TOP ?= flow
 tile_CHECK_DIR = $(CHECK_FLOW)/tile
 tile_CHECK_RUN = $(CHECK_SIGNOFF)/dba_tile
@@ -27,19 +28,24 @@ CHECK_DESIGN ?= designs/dba_top.json
 CHECK_TB_CELLS ?= tb/cells
 C = build/checks/$(CHECK_STAGE)
 CHECK_RTL_DIR = build/checks/rtl
-else ifeq ($(CHECK_TOP),eco)
+else ifneq ($(filter eco recovered,$(CHECK_TOP)),)
 ifneq ($(CHECK_STAGE),final)
 $(error the ECO'd top is checked at its final stage only, not CHECK_STAGE=$(CHECK_STAGE))
 endif
-top_CHECK_DIR ?= build/eco/tile_count/top
-top_CHECK_RUN ?= $(CHECK_SIGNOFF)/dba_top_eco
-top_CHECK_NAME = dba_top_eco
+eco_CHECK_DIR = build/eco/tile_count/top
+eco_CHECK_NAME = dba_top_eco
+recovered_CHECK_DIR = build/eco/recovery/top
+recovered_CHECK_NAME = dba_top_recovered
+top_CHECK_DIR ?= $($(CHECK_TOP)_CHECK_DIR)
+top_CHECK_RUN ?= $(CHECK_SIGNOFF)/$($(CHECK_TOP)_CHECK_NAME)
+top_CHECK_NAME = $($(CHECK_TOP)_CHECK_NAME)
+# Release 1.2 changes no function, so both ECO'd tops take the sources and bench of 1.1.
 CHECK_DESIGN ?= designs/dba_top_eco.json
 CHECK_TB_CELLS ?= build/eco/tile_count/src/tb/cells
-C = build/checks/eco
+C = build/checks/$(CHECK_TOP)
 CHECK_RTL_DIR = $(C)/rtl
 else
-$(error CHECK_TOP is flow or eco, not $(CHECK_TOP))
+$(error CHECK_TOP is flow, eco or recovered, not $(CHECK_TOP))
 endif
 
 # Parasitics of the stage: its own SPEF where the flow wrote one, else the checks extract or
@@ -56,7 +62,7 @@ CHECK_SRAMS = $(CHECK_TB_CELLS)/fakeram_256x128.v $(CHECK_TB_CELLS)/fakeram_256x
 CHECK_NETLISTS = $(C)/tile/netlist.v $(C)/top/netlist.v
 
 .PHONY: own-checks scan-shift scan-shift-tile scan-shift-top reset-known reset-known-rtl reset-known-netlist
-.PHONY: flat-timing loop-slack slvt-share stage-targets ir-sum checks-always own-checks-eco
+.PHONY: flat-timing loop-slack slvt-share stage-targets ir-sum checks-always own-checks-eco own-checks-recovered
 
 checks-always:
 
@@ -158,7 +164,7 @@ $(C)/loop/func_ss.txt: $(C)/loop/inputs.hash scripts/flat_timing.tcl scripts/loo
 	    $(CHECK_LAYOUT) scripts/flat_timing.tcl > $(C)/loop/func_ss.log 2>&1 || (rm -f $@; tail -20 $(C)/loop/func_ss.log; exit 1)
 
 # The report exists only after a pass, so that the hand-off can take no failed one. The ECO'd
-# top's is also made from here, for the hand-off of release 1.1.
+# tops' are also made from here, for the hand-offs of releases 1.1 and 1.2.
 $(C)/loop_slack.rpt: $(C)/loop/func_ss.txt scripts/check_flat.tcl
 	@rm -f $@
 	tclsh scripts/check_flat.tcl loop $< > $@.partial || { cat $@.partial; exit 1; }
@@ -168,8 +174,8 @@ loop-slack: $(C)/loop_slack.rpt
 	@cat $<
 
 ifeq ($(CHECK_TOP),flow)
-build/checks/eco/loop_slack.rpt: checks-always
-	$(MAKE) --no-print-directory $@ CHECK_TOP=eco CHECK_STAGE=final
+build/checks/eco/loop_slack.rpt build/checks/recovered/loop_slack.rpt: checks-always
+	$(MAKE) --no-print-directory $@ CHECK_TOP=$(notdir $(@D)) CHECK_STAGE=final
 endif
 
 # Sign-off's outputs come only from its own runs.
@@ -209,8 +215,8 @@ own-checks:
 	done; \
 	exit $$status
 
-# the same checks on the ECO'd top of release 1.1
-own-checks-eco:
-	$(MAKE) --no-print-directory own-checks CHECK_TOP=eco
+# the same checks on the ECO'd tops of releases 1.1 and 1.2
+own-checks-eco own-checks-recovered:
+	$(MAKE) --no-print-directory own-checks CHECK_TOP=$(patsubst own-checks-%,%,$@)
 
 .DEFAULT_GOAL := $(checks_default_goal)

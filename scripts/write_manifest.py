@@ -18,11 +18,17 @@ VIEWS = {
     ".spef": "parasitics (SPEF)",
     ".sdc": "constraints (SDC)",
     ".rpt": "loop-slack report",
+    ".txt": "spare cells (list)",
 }
 CORNERS = {"ss": "SS", "tt": "TT", "ff": "FF"}
 RECORDS = "logs"
 SLACKS = ("setup wns", "setup tns", "hold wns", "hold tns", "inputs setup", "outputs setup", "inputs hold", "outputs hold")
 KEEPOUT = "scripts/lef_keepout.py"
+# files of the top alone, and their one extension
+SINGLES = {"loop_slack": ".rpt", "dba_top_spares": ".txt"}
+SPARE_PREFIX = "spare_"
+# OpenDB orientations as DEF names them
+ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
 # A sign-off input under these folders shapes the views, so it must not have changed since
 # the run. Benches and design descriptions may have, and are listed.
 SHAPING = ("build/", "rtl/", "constraints/")
@@ -85,6 +91,64 @@ def read_back(out, name, level, source, mode, corner):
         fail(f"{name} read back times {' '.join(rows[1][4:])}, its source {' '.join(rows[0][4:])}")
         return None
     return rows[0][4:]
+
+
+def read_spares(name, path, layout):
+    """The spare cells of the list, each checked against the routed DEF that sign-off judged."""
+    cells = {}
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            words = line.split()
+            if not words:
+                continue
+            try:
+                cell, master, x, y, orientation = words
+                place = (float(x), float(y))
+            except ValueError:
+                fail(f"{name} line {number} is not: name master x_um y_um orientation")
+                return None
+            if not cell.startswith(SPARE_PREFIX) or cell in cells:
+                fail(f"{name} line {number}: {cell} is not a new name beginning with {SPARE_PREFIX}")
+                return None
+            cells[cell] = (master, place, ORIENTATIONS.get(orientation, orientation))
+    if not cells:
+        fail(f"{name} lists no spare cell")
+        return None
+
+    # placed components of the DEF
+    try:
+        with open(layout) as text:
+            content = text.read()
+    except OSError as problem:
+        fail(f"cannot read the layout of {name}: {problem}")
+        return None
+    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", content, re.M)
+    start = re.search(r"^\s*COMPONENTS\s+\d+\s*;", content, re.M)
+    end = content.find("END COMPONENTS", start.end()) if start else -1
+    if not units or end < 0:
+        fail(f"cannot read the units and components of {layout}")
+        return None
+    scale = int(units.group(1))
+    placed = {}
+    for found in re.finditer(r"-\s+(\S+)\s+(\S+)([^;]*);", content[start.end():end]):
+        cell = found.group(1).replace("\\", "")
+        if cell.startswith(SPARE_PREFIX):
+            where = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", found.group(3))
+            placed[cell] = (found.group(2), where.groups() if where else ("-", "-", "unplaced"))
+
+    # The list gives the lower-left corner in um, as DEF places a cell.
+    for cell in sorted(placed.keys() - cells.keys()):
+        fail(f"{layout} places {cell}, which {name} does not list")
+    for cell, (master, (x, y), orientation) in cells.items():
+        if cell not in placed:
+            fail(f"{name} lists {cell}, which {layout} does not place")
+            continue
+        layout_master, (layout_x, layout_y, layout_orientation) = placed[cell]
+        if layout_orientation == "unplaced" or layout_master != master or layout_orientation != orientation \
+                or abs(int(layout_x) - x * scale) > 1 or abs(int(layout_y) - y * scale) > 1:
+            fail(f"{name} gives {cell} as {master} at {x} {y} um {orientation}, {layout} as {layout_master} "
+                 f"at {layout_x} {layout_y} ({scale} a um) {layout_orientation}")
+    return cells
 
 
 def read_run(level, folder):
@@ -150,17 +214,22 @@ def main():
     # each file against its source
     rows = []
     named = set()
+    spares = None
     slacks = {}
     for pair in arguments.files:
         name, _, source = pair.partition("=")
         named.add(name)
         path = os.path.join(arguments.out, name)
-        match = re.fullmatch(r"(dba_top|dba_tile|loop_slack)(?:_(func|shift))?(?:_(ss|tt|ff))?(\.\w+)", name)
+        match = re.fullmatch(r"(dba_top_spares|dba_top|dba_tile|loop_slack)(?:_(func|shift))?(?:_(ss|tt|ff))?(\.\w+)", name)
         if not match or match.group(4) not in VIEWS or not source or bool(match.group(2)) != (match.group(4) == ".sdc" and bool(match.group(3))):
             fail(f"unread hand-off entry {pair}")
             continue
         stem, mode, suffix, extension = match.groups()
-        level = "dba_top" if stem == "loop_slack" else stem
+        if SINGLES.get(stem, extension) != extension or (stem not in SINGLES and extension in SINGLES.values()) \
+                or (stem in SINGLES and (mode or suffix)):
+            fail(f"unread hand-off entry {pair}")
+            continue
+        level = "dba_top" if stem in SINGLES else stem
         if not os.path.isfile(path) or not os.path.isfile(source):
             fail(f"{name} or its source {source} is missing")
             continue
@@ -188,6 +257,10 @@ def main():
                 fail(f"{name} does not end in a pass")
             timed = [run_names[other] for other in levels if os.path.join(arguments.signoff, run_names[other]) in text]
             origin = ", ".join(timed) + " (their netlists and SS parasitics)" if timed else "none: the layout's own extraction"
+        elif extension == ".txt":
+            spare_layout = levels[level].get("files", {}).get("def", "")
+            spares = read_spares(name, path, spare_layout)
+            origin = f"{run_names[level]} (checked against the DEF it judged)"
         else:
             owners = [run_names[other] for other, run in runs.items() if run and source in run["inputs"]]
             if owners:
@@ -316,6 +389,12 @@ def main():
         lines.append(f"({' '.join(corners[2:])}) um. {KEEPOUT} read the keep-out from the routed DEF's")
         lines.append("blockages and found no wire, via or cell of the top inside it. The other layers stay")
         lines.append("obstructed over the whole outline.")
+    if spares:
+        masters = {master for master, _, _ in spares.values()}
+        lines.append(f"dba_top_spares.txt lists {len(spares)} spare cells of {len(masters)} masters, one a line as")
+        lines.append("name, master, x and y of the lower-left corner in um, and orientation. The DEF that")
+        lines.append(f"sign-off judged ({spare_layout}) places each of them so, and no other cell")
+        lines.append(f"named {SPARE_PREFIX}*.")
     for level in levels:
         digests = {sha256(os.path.join(arguments.out, f"{level}_{corner}.spef")) for corner in CORNERS}
         if len(digests) == 1:

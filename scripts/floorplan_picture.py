@@ -21,6 +21,7 @@ COLOURS = {
     "background": "#ffffff", "die": "#f6f6f6", "die_edge": "#303030", "cells": "#dedede",
     "tile": "#d6e4f5", "tile_edge": "#2f5f9e", "sram": "#fbe2c2", "sram_edge": "#b5620c",
     "halo": "#e9a3a3", "keepout": "#c0392b", "text": "#141414",
+    "spares": "#d4145a",
     "west": "#2e8b57", "east": "#8e44ad", "north": "#1f6fb2", "south": "#a0740a",
 }
 
@@ -256,7 +257,7 @@ class Painter:
         self.painter.end()
 
 
-def draw(def_file, lef_files, floorplan, stamp, picture, width, memories, cells):
+def draw(def_file, lef_files, floorplan, stamp, picture, width, memories, cells, spares):
     macros = read_lefs(lef_files)
     design = read_def(def_file)
     halo = read_halo(floorplan)
@@ -273,6 +274,7 @@ def draw(def_file, lef_files, floorplan, stamp, picture, width, memories, cells)
     # cells and macros
     placed = []
     cell_boxes = []
+    spare_boxes = []
     for name, master, x, y, orient in design["components"]:
         macro = macros.get(master)
         if macro is None:
@@ -281,6 +283,8 @@ def draw(def_file, lef_files, floorplan, stamp, picture, width, memories, cells)
         box = transform * pya.DBox(0, 0, *macro.size)
         if macro.kind.startswith("BLOCK"):
             placed.append((name, master, orient, macro, transform, box))
+        elif spares and name.startswith(spares):
+            spare_boxes.append(box)
         elif cells and macro.kind not in ("CORE SPACER", "CORE WELLTAP"):
             cell_boxes.append(box)
     if not placed:
@@ -306,7 +310,7 @@ def draw(def_file, lef_files, floorplan, stamp, picture, width, memories, cells)
     image.fill(pya.QColor(COLOURS["background"]))
     painter = Painter(image, scale, side, above, die)
     try:
-        paint(painter, design, die, placed, cell_boxes, on_edge, halo, build, def_file, memories)
+        paint(painter, design, die, placed, cell_boxes, on_edge, halo, build, def_file, memories, spare_boxes)
     finally:
         painter.end()
 
@@ -323,7 +327,7 @@ def draw(def_file, lef_files, floorplan, stamp, picture, width, memories, cells)
           + f", {len(design['blockages'])} blockages, {ports} ports")
 
 
-def paint(painter, design, die, placed, cell_boxes, on_edge, halo, build, def_file, memories):
+def paint(painter, design, die, placed, cell_boxes, on_edge, halo, build, def_file, memories, spare_boxes):
     units = design["units"]
     font = FONT
     scale = painter.scale
@@ -335,6 +339,10 @@ def paint(painter, design, die, placed, cell_boxes, on_edge, halo, build, def_fi
     for box in cell_boxes:
         painter.fill(painter.rect(box), COLOURS["cells"])
     painter.painter.setRenderHint(pya.QPainter.Antialiasing, True)
+
+    # Spare cells are a few um across, so each is drawn 1.5 um larger on every side.
+    for box in spare_boxes:
+        painter.fill(painter.rect(box.enlarged(1.5, 1.5)), COLOURS["spares"])
 
     # macros
     for *_, box in placed:
@@ -408,6 +416,8 @@ def paint(painter, design, die, placed, cell_boxes, on_edge, halo, build, def_fi
     entries += [("halo", f"halo {halo:g} um"), ("edge", "pin edge")]
     if cell_boxes:
         entries.append(("cells", "cells"))
+    if spare_boxes:
+        entries.append(("spares", f"{len(spare_boxes)} spare cells"))
     if blocked:
         keeps = set().union(*blocked.values())
         shut = (["cells"] if "cells" in keeps else []) + layer_list(keeps - {"cells"})
@@ -438,4 +448,4 @@ for required in ("def_file", "lefs", "floorplan", "stamp", "picture"):
     if required not in settings:
         raise PictureError(f"-rd {required}=... is missing")
 draw(def_file, lefs.split(), floorplan, stamp, picture, int(settings.get("width", "900")),
-     settings.get("memories", "fakeram_*"), settings.get("cells", "1") == "1")
+     settings.get("memories", "fakeram_*"), settings.get("cells", "1") == "1", settings.get("spares", ""))

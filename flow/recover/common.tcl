@@ -274,6 +274,17 @@ proc endpoints {inst limit} {
     return [dict keys $found]
 }
 
+# SLVT cells among the top's own cells
+proc slvt_count {block} {
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[cell_class $inst] ne "" && [string match *_SL [[$inst getMaster] getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # Worst slack of the paths through a pin, over the loaded corners
 proc pin_slack {pin kind} {
     set slack [get_property [get_pins $pin] slack_$kind]

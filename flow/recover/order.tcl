@@ -10,6 +10,7 @@ report_worst "release 1.1 top on sign-off's parasitics"
 extract_for_timing $::env(RCX_RULES)
 report_worst "release 1.1 top on the flow's extraction"
 write_eco_list $::env(STAGE_DIR)/recover_released_setup.txt [format %.1f [sta::worst_slack -max -corner ss]]
+write_eco_list $::env(STAGE_DIR)/recover_released_slvt.txt [slvt_count $block]
 
 # Fill goes back in after routing, as in the flow.
 remove_fillers

@@ -2,13 +2,13 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements
-and the plan alone.
-Each row gives the failing case that they showed, its severity, the fix that the specification adopted, and
-the test or run that covers it.
-Rows DR-1 to DR-11 come from that review. Rows SR-1 to SR-3 come from a second reading of the plan against the
-requirements, and rows DF-n from faults that our own work found.
-Rows ER-1 to ER-5 are faults found in the plan of the release 1.1 ECO (the tile count).
+Each row is a fault found in the plan, with the failing case that shows it, its severity, the fix that the
+specification adopted, and the test, run or check that covers it.
+Rows DR-1 to DR-11 were found before design work, from the requirements and the plan alone. Rows SR-1 to SR-3
+come from a second reading of the plan against the requirements, and rows DF-n from faults that our own work
+found.
+Rows ER-1 to ER-5 are faults found in the plan of the release 1.1 ECO (the tile count), and rows RC-1 to RC-4
+faults found in the plan of the release 1.2 ECO (area and power recovery of the top, with spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +204,41 @@ Rows ER-1 to ER-5 are faults found in the plan of the release 1.1 ECO (the tile 
      - After the incremental route the whole top is timed again on extracted wires, and setup and hold are
        repaired over it in both modes, with hold at the 15 ps margin of release 1.0.
      - the whole ``dba_top_eco`` sign-off run and the flat timing check on the ECO'd top (r26)
+   * - RC-1
+     - The recovery was judged on the top's own timing, while the binding margin is flat. Release 1.1 signs
+       off the top at +23.4 ps but times flat at +8.6 ps on a path across a tile pin, so the top alone reads
+       that path about 15 ps better. One BUFx2 on its top side swapped from LVT to RVT adds about 10 ps at
+       SS and takes flat setup below zero, which a repair on the top's own view cannot see.
+     - high
+     - The hold-buffer and size steps leave alone every cell on a path that starts or ends at a tile pin and
+       touch data-path cells only, never a clock buffer or clock gate. Flat timing runs after the size step
+       and at the end. Run r28 found the same effect on port paths, whose budgets count from a mean clock
+       arrival that flat timing takes over the tiles' registers too: those cells are left alone as well, and
+       the repair step ends with threshold swaps on the top's worst paths.
+     - flat timing in func at SS after the size step (``make recover-flat-size``, which gates the spares
+       step), and ``make flat-timing`` on the recovered top at the end (runs r28 and r29)
+   * - RC-2
+     - Spare scan flops with D and SE tied, while every chain keeps its length, leave about 40 scan flops
+       that no chain reaches. The own target check fails each, so the release cannot sign off.
+     - medium
+     - Each spare flop is clocked from the nearest leaf of ``clk``, its SE on the scan enable, and stitched
+       into the nearest ``clk`` chain as the 1.1 ECO stitched its flops. Those chains grow by their spares.
+     - the own scan shift and target checks on the recovered top (``make own-checks-recovered``)
+   * - RC-3
+     - The recovery's starting counts came from a build before the missed-only hold repair. The 1,755 hops
+       between clock gates and their 1,343 hold buffers were counted on r19, after which r21c cut the hold
+       buffers from 5,739 to 4,907 and release 1.1 added its own on extracted wires. A BUFx2 can go only
+       where its paths keep about 26.5 ps, which missed-only repair rarely leaves, so the planned removals had
+       no measured basis.
+     - medium
+     - A trial on the routed 1.1 top counts the hops between gates, their hold buffers, and the buffers whose
+       every path keeps 26.5 ps at FF in both modes on extracted wires. The removal goals are set from those
+       counts.
+     - the trial run record, run r27 (trial)
+   * - RC-4
+     - The plan held that the SLVT share could only fall. Removing 1,000 RVT hold buffers from 140,114 cells
+       with about 10,230 SLVT cells raises the share from 7.30% to 7.35%, and repair can add SLVT cells.
+     - low
+     - The bar is that the SLVT cell count does not rise. The 25% limit stands.
+     - ``make slvt-share`` on the recovered top, and the SLVT count in the records of runs r28 and r29
+       (release 1.2)

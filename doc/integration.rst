@@ -600,6 +600,47 @@ the hand-off views of release 1.1 come from the ECO'd top (the manifest names it
 The other chains keep their lengths and polarities. The 26 new scan flops bring the chains to 19,122 flops,
 and the longest now shifts in 12.00 us at 100 MHz.
 
+Spare cells
+===========
+
+From release 1.2 on, the top holds 40 clusters of spare cells for logic fixes that need new metal
+layers only. The hand-off lists every spare cell in ``dba_top_spares.txt``, one line per cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - name
+     - instance name, always ``spare_*``
+   * - master
+     - the cell of the ASAP7 library
+   * - x, y
+     - the cell's lower-left corner in um, as the DEF places it
+   * - orientation
+     - the placed orientation
+
+A cluster holds ten cells and a tie cell, all RVT: two NAND2x1, two NOR2x1, two INVx1, a BUFx2, an
+AOI22x1, an AO22x1 and an SDFHx1 scan flop, with a TIELOx1. ASAP7 has no two-input multiplexer, and the
+AO22x1 with one of the inverters serves as one. The clusters sit where the top's own logic is densest: in
+the bank-pair spines, the strip between the memory rows, the west channel and the east end (see the picture
+in the README).
+Every input is tied low by the cluster's own tie cell, and every output is left open. The cells are marked
+do-not-touch, so no optimization of the block removes, resizes or moves them.
+
+A metal-only change re-wires a spare's inputs from its tie cell to the logic that should drive them, takes
+its output to the loads, and reroutes only those nets, on M1 to M7. The base layers stay as they are, and the
+changed top is timed and signed off again like any ECO.
+
+The spare flop is the exception to open outputs. It is clocked from the nearest leaf of ``clk``, its SE is on
+the scan enable and its D is tied low, and it sits in the nearest ``clk`` scan chain, so the chains that
+hold spares are longer than the release 1.1 table above gives. A change that uses a spare flop must keep its
+chain whole. Either the flop is taken out of the chain, by joining the net on its SI pin to the load of its
+QN, or it stays in the chain and the change uses its D. Note that taking a flop out shortens the chain by
+one and inverts its output, because every scan flop of the block inverts.
+
+The tile has no spare cells, so a fix inside a tile needs new base layers of the tile.
+
 What the figures rest on
 ========================
 

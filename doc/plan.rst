@@ -780,3 +780,176 @@ In run r26 the ECO added 182 cells (134 of its logic and clock buffers, 48 of re
 none, and rerouted 372 nets. The ECO'd top signs off at +23.4 ps of setup at SS and +13.4 ps of hold at FF,
 against +24.1 and +9.8 ps for release 1.0, and flat timing across the hierarchy stays at +8.6 ps and
 +10.3 ps. Power (144.7 mW) and IR drop are unchanged to the figures given, and remain estimates.
+
+Release 1.2
+===========
+
+Release 1.2 recovers area and power that the top of release 1.1 spends on buffers that may serve no stated
+margin, and gives the top spare cells, so that a later logic fix needs new metal layers only.
+It is a second ECO, made on the routed top of release 1.1 with sign-off's parasitics.
+The RTL, the constraints, the benches, the tile and every port of both levels stay as they are, and the
+function is that of release 1.1.
+
+What is recovered
+-----------------
+
+Three kinds of cell are candidates, all of them in the top's data and scan paths:
+
+* Hold buffers on scan hops between clock gates.
+  Scan stitching orders each chain by location alone, so many hops run from the registers of one clock gate
+  to those of another, and the skew between the two gates' leaves calls for hold buffers.
+  In the r19 build, run r21 counted 1,755 such hops, 1,003 of them with hold buffers (1,343 buffers in all).
+  A chain that passes through the registers of one gate before it moves to the next has about one such hop
+  for each gate it passes.
+* Hold buffers beyond the margin.
+  A hold buffer can go where every path through it keeps the 15 ps margin plus the buffer's own delay, about
+  26.5 ps for a BUFx2, at FF in func and in shift on extracted wires.
+  Many went in at the clock tree stage on estimated wires, and run r21 found most of the top's hold buffers
+  on paths with over 25 ps of hold slack.
+* Oversized and fast cells in the data path.
+  Data-path cells whose setup slack at SS is well beyond the top's worst are downsized, or swapped to a higher
+  threshold voltage of the same footprint, within the slew and capacitance limits.
+
+The r19 and r21 counts predate the repair that pads only the ends that miss the margin (hold buffers fell
+from 5,739 to 4,907) and the hold buffers that release 1.1 added on extracted wires, so they set no goal.
+A trial run on the routed 1.1 top counts the hops between gates, their hold buffers, and the hold buffers
+whose every path keeps 26.5 ps at FF in both modes, and the goals on the cells removed are set from its
+counts (RC-3 in :doc:`design_review`).
+
+What stays
+----------
+
+No step touches the tile, its views, a port, a pin or the outline.
+Clock buffers and clock gates are never removed, resized or swapped.
+The hold-buffer and size steps also leave alone every cell on a path that starts or ends at a tile pin or
+a port.
+
+The reason is that the top alone times a path through a tile pin against the tile's Liberty view, which
+hides part of the tile side of the path.
+In release 1.1 the worst flat path crosses a tile pin at +8.6 ps of setup, while the top alone has no path
+below +23.4 ps, so the top reads such a path about 15 ps better than it is.
+A cell on the top side of such a path can look free to slow down while it has no slack to give.
+Flat timing of the whole hierarchy is therefore run after the size step as well as at the end (RC-1).
+
+The bar on threshold voltage is a count, not a share.
+Removing cells lowers the total while the SLVT cells stay, so the share rises even when no SLVT cell is
+added, and repair can add some (RC-4).
+The count of SLVT cells must not rise above that of release 1.1, and the 25% limit on the share still holds
+in each tile and over the whole design.
+
+Spare cells
+-----------
+
+About 40 clusters of about ten cells go into free sites in the regions where the top's logic sits: the
+bank-pair spines, the strip between the memory rows, the west channel and the east end of the strip.
+A cluster holds:
+
+* NAND2 and NOR2 gates, inverters and a buffer
+* an AOI22
+* the library's nearest cell to a MUX2, which ASAP7 does not have
+* one scan flop of the chains' own kind (SDFH, rising edge)
+* a tie-low cell that drives every input of the cluster's gates
+
+The outputs are left open.
+Every spare cell is named ``spare_*`` and marked do-not-touch, so that no later optimization removes,
+resizes or moves it.
+
+A scan flop with nothing but tied pins would be an unclocked register and a scan flop on no chain, and the
+own checks fail both (RC-2).
+Each spare flop is therefore clocked from the nearest leaf of ``clk``, with SE on the scan enable and D tied
+low, and is stitched into the nearest ``clk`` chain as release 1.1 stitched its flops, just ahead of the
+nearest flop of that chain, so that no chain changes its ends.
+Those chains grow by their spares, and the scan shift check follows their new lengths.
+
+The tile has no spare cells.
+The hand-off of release 1.2 adds ``dba_top_spares.txt``, with one line per spare cell giving its name, its
+master, its x and y in um and its orientation.
+
+ECO steps
+---------
+
+``make recover`` runs the ECO in ``build/eco/recovery/``, from the routed 1.1 top and its sign-off
+parasitics. Each step is a stage of its own, routes what it changed incrementally, times the top again on
+extracted wires and saves its own database:
+
+1. Scan order.
+   Inside each chain, the top's registers between two fixed points (a tile's scan output or a scan input
+   port, and a scan output port) are reordered to pass through the registers of one clock gate, and inside
+   those through one leaf, before the chain moves on, in location order inside each group.
+   The group of the register nearest the segment's end goes last, so that the chain leaves the top where it
+   did, and no chain may end on a synchronizer's first stage.
+   Every chain keeps its ports, its tile segments and its registers.
+   A hop whose source changes loses the cells that served it alone (hold buffers mostly) and is wired
+   straight from its new source's QN. Where that QN starts a path within 60 ps of the top's worst setup
+   slack, a BUFx2 beside the register takes the hop instead, so that the new wire does not load the path.
+2. Hold buffers.
+   Each remaining hold buffer is removed where every path through it keeps the 15 ps margin plus the
+   buffer's own delay and 1 ps at FF in func and shift on extracted wires.
+   Removal goes in batches that never take two buffers reaching a common endpoint, and the top is timed
+   again after each.
+3. Sizes.
+   Data-path cells whose paths have 60 ps of setup slack over the released top's worst are swapped to a
+   higher threshold voltage of the same footprint or to a smaller drive, where 30 ps stay and the output
+   slew stays under 60 ps. The slew bound keeps the later design repair from buffering what the step saved.
+   Flat timing of the whole hierarchy in func at SS is run on the result and must pass before the next step.
+4. Spares.
+   The clusters are placed, tied, clocked and stitched as given in Spare cells.
+5. Repair.
+   Setup and hold are repaired over the whole top in both modes on extracted wires, with hold at the 15 ps
+   margin and setup aimed at the released top's worst slack, with every cell held in place.
+   The top's worst paths are then given a lower threshold voltage of the same footprint, one cell at a time
+   where it gains, until they have 1 ps over the released top's worst or nothing gains, and never beyond
+   release 1.1's count of SLVT cells. Flat timing reads the port paths 17 to 18 ps below the top alone, so
+   this is what keeps flat setup where release 1.1 left it.
+6. Final.
+   The flow's own final stage (fill, supply connections, checks and the netlist), then the GDS merge with
+   the unchanged tile.
+
+Steps 2 and 3 also leave alone every cell on a path that starts or ends at a port. Port budgets count from
+the mean clock arrival, which flat timing takes over the tiles' registers too, so the top alone reads port
+paths more kindly than flat timing does, as it does paths through tile pins.
+
+Releases 1.0 and 1.1 stay buildable exactly as they were released.
+The recovered top is signed off with its own configuration, ``signoff/dba_top_recovered.toml``.
+It includes the top's locked limits unchanged and repeats the unlocked sections of release 1.1, and its
+``[frozen]`` table compares the recovered top against the routed 1.1 database.
+That table keeps the ports, pins, pin order, outline, clock tree and the placement of every kept cell.
+The removed cells are listed as exceptions by class, each with its reason, and the spare flops' clock pins as
+exceptions to the clock tree.
+The goals on cells added, removed and resized and on nets rerouted are set from the trial run.
+``make own-checks-recovered`` runs every own check on the recovered top, flat timing and the loop slack
+included.
+The hand-off of release 1.2 comes from the recovered top.
+
+Release bars
+------------
+
+The recovered top must meet every bar below, with the spare cells in.
+
+.. list-table:: Bars of release 1.2, against release 1.1 (run r26)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Setup at SS, top (sign-off)
+     - +23.4 ps
+     - at least +22.4 ps
+   * - Hold at FF, top
+     - +13.4 ps
+     - repaired to the 15 ps margin on extracted wires, and at least +10 ps at sign-off
+   * - Flat setup at SS and hold at FF, func
+     - +8.6 and +10.3 ps
+     - at least +7.6 and +9.3 ps
+   * - Flat timing in shift
+     - met, every scan input timed
+     - met, every scan input timed, including the spare flops and the reordered hops
+   * - Loop slack, each of the eight tile instances
+     - +72.7 ps
+     - +72.7 ps, unchanged
+   * - SLVT cells
+     - 7.3% of 140,114 cells
+     - no more than in release 1.1, and at most 25% in each tile and overall
+   * - Power of the workload at TT, spares included
+     - 144.7 mW
+     - at most 144.7 mW

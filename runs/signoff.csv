@@ -53,3 +53,22 @@ dba_top_eco,setup_slack_ns,0.023392
 dba_top_eco,synth_cells,14760
 dba_top_eco,timed_endpoints,29934
 dba_top_eco,wire_length_um,398708
+dba_top_recovered,bench_cycles,46779
+dba_top_recovered,bench_lanes,16
+dba_top_recovered,bench_layer_cycles,9238
+dba_top_recovered,bench_workload_end_ns,42243
+dba_top_recovered,bench_workload_start_ns,657
+dba_top_recovered,cell_area_um2,4211.48
+dba_top_recovered,core_area_um2,63419
+dba_top_recovered,die_area_um2,65645.4
+dba_top_recovered,excepted_endpoints,92
+dba_top_recovered,exceptions,12
+dba_top_recovered,hold_slack_ns,0.012422
+dba_top_recovered,layer_cycles_at_16_lanes,9238
+dba_top_recovered,max_delays_ns,4.889
+dba_top_recovered,period_ns,0.889
+dba_top_recovered,power_mw,144.58
+dba_top_recovered,setup_slack_ns,0.024831
+dba_top_recovered,synth_cells,14760
+dba_top_recovered,timed_endpoints,30014
+dba_top_recovered,wire_length_um,399507

@@ -639,6 +639,53 @@ chain whole. Either the flop is taken out of the chain, by joining the net on it
 QN, or it stays in the chain and the change uses its D. Note that taking a flop out shortens the chain by
 one and inverts its output, because every scan flop of the block inverts.
 
+In release 1.2 the chains also pass through the top's registers clock gate by clock gate, so the order of
+the top's flops inside each chain differs from release 1.1, while every chain keeps its ports, its tile
+segment and its registers. The project's scan shift check on the release 1.2 build (run r29) shifted 256 bits
+through every chain:
+
+.. list-table:: Scan chains of release 1.2
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - Output inverted
+   * - 0, 5, 10
+     - ``clk``
+     - 1,191
+     - yes
+   * - 2, 9, 12, 14
+     - ``clk``
+     - 1,192
+     - no
+   * - 3
+     - ``clk``
+     - 1,193
+     - yes
+   * - 1, 4, 6, 13, 15
+     - ``clk``
+     - 1,194
+     - no
+   * - 11
+     - ``clk``
+     - 1,195
+     - yes
+   * - 8
+     - ``clk``
+     - 1,201
+     - yes
+   * - 7
+     - ``clk``
+     - 1,203
+     - yes
+   * - 16
+     - ``ring_clk``
+     - 59
+     - yes
+
+The chains hold 19,162 flops, the 40 spare flops among them, and at 100 MHz the longest shifts in 12.03 us.
+
 The tile has no spare cells, so a fix inside a tile needs new base layers of the tile.
 
 What the figures rest on

@@ -953,3 +953,10 @@ The recovered top must meet every bar below, with the spare cells in.
    * - Power of the workload at TT, spares included
      - 144.7 mW
      - at most 144.7 mW
+
+In run r29 the recovery removed 1,862 cells (1,627 of them hold buffers) and added 772, of which 440 are
+spare cells, 314 the repair's and 18 hop buffers, and it resized 5,026. The scan hops between clock gates fell
+from 1,802 to 246. The recovered top signs off at +24.8 ps of setup at SS and +12.4 ps of hold at FF, flat
+timing reads +9.9 and +10.3 ps, the loop slack is +72.7 ps in each tile, the SLVT cells number 9,379 against
+10,230, and the workload draws 144.58 mW. The repair left hold 0.3 ps short of the 15 ps margin on the flow's
+extraction at one SRAM input, where more delay would cost that input's setup (run r28).

@@ -39,3 +39,7 @@ r27,f641fd9,dba_top_eco,trial,21.7,,13.4,,,4361.8,31218,recovery trial on the re
 r28a,uncommitted,dba_top_recovered,signoff,24.9,,13.4,0,0,4211.7,30132,first whole run of the recovery ECO; FAIL frozen (1117 downsized cells in flipped rows moved by a site) and record (no row yet)
 r28b,uncommitted,dba_top_recovered,signoff,24.8,,12.4,0,0,4211.5,30128,downsized cells back at their corner; SIGNOFF PASS with --record; own flat setup +6.0 ps on wgt_ready under 1.1's +8.6
 r28c,df4ebc2,dba_top_recovered,signoff,24.8,,12.4,0,0,4211.5,30128,threshold swaps on the worst paths after repair; SIGNOFF PASS (30 checks) with --record; flat +9.9/+10.3 ps; 1862 cells removed, 772 added of which 440 spares; 144.58 mW
+r29,7855f53,dba_tile,signoff,33.3,,9.5,0,0,1928.8,13612,release 1.2 from an empty build on a clean checkout; whole run SIGNOFF PASS (lock not applicable: no lock beside the clone yet) and --release SIGNOFF PASS (28 checks)
+r29,7855f53,dba_top,signoff,24.1,,9.8,0,0,4342.2,31065,release 1.0 top rebuilt; whole run SIGNOFF PASS (lock not applicable)
+r29,7855f53,dba_top_eco,signoff,23.4,,13.4,0,0,4361.7,31218,release 1.1 top rebuilt; whole run SIGNOFF PASS (lock not applicable)
+r29,7855f53,dba_top_recovered,signoff,24.8,,12.4,0,0,4211.5,30128,release 1.2 recovered top; whole run and --release SIGNOFF PASS (31 checks); 772 cells added (440 spares), 1862 removed, 5026 resized, 13897 nets rerouted; own checks pass; 144.58 mW

@@ -55,7 +55,7 @@ arrives 0.9 ps later for the same reason. Repair reached the released top's wors
 top alone and took no further round (too little gain), since the top alone sees the path 18 ps better than
 flat timing does.
 
-Routing those nets first (laypnr's ``-first_nets``) did not help, and neither did a size step limited to
+Routing those nets first, with the router's option for nets that give way last, did not help, and neither did a size step limited to
 threshold swaps, whose flat setup was +6.8 ps. The repair step now ends with threshold swaps of the same
 footprint on the top's worst paths, one cell at a time and only where a swap gains, until they have 1 ps over
 the released worst or no swap gains, within release 1.1's SLVT count. One swap (``remap17961``, AND2x4 LVT to

@@ -120,3 +120,9 @@ Not met, or met only in part
 
 The picture of the recovered top, with its spare cells marked, is ``doc/images/dba_top_recovered.png``,
 made from this build by ``make recovered-picture``.
+
+CI
+==
+
+``.ci/run`` passed on a clean clone of the release commit (``05fe64a``) with an empty ``HOME``, in 712 s,
+the lock check of every configuration included.

@@ -76,7 +76,11 @@ Figures
      - 29,688; 4,211.5 um2
    * - scan hops between clock gates; hold buffers on them
      - 1,802; 1,226
-     - 246; not counted
+     - 246; 133
+   * - hold buffers: in all, on hops between gates, on tile-pin or port paths, and off those paths with
+       15 ps plus their own delay to spare at FF
+     - 4,943, 1,226, 694, 786
+     - 3,469, 133, 696, 75
    * - setup at SS, top (sign-off)
      - +23.4 ps
      - +24.8 ps
@@ -105,7 +109,9 @@ Figures
      - 182, 29, 0; 372
      - 772, 1,862, 5,026; 13,897
 
-The design and setup repair counts of 1.2 are 1.1's less what the scan step freed (183 and 52) plus what the
+The 1.2 column's hop and hold-buffer counts come from the trial script run on the recovered top with run
+r29's own sign-off parasitics (``flow/recover/trial.tcl`` with that run's SPEF; the 18 hop buffers count as
+design repair there). The design and setup repair counts of 1.2 are 1.1's less what the scan step freed (183 and 52) plus what the
 repair added (159 and 2). The register power rises by 23 uW with the 40 spare flops and the clock tree's by
 10 uW with their leaf loads, and the hold and repair buffers that went save 157 uW.
 

@@ -172,3 +172,9 @@ more than the repair's setup aim allows. Sign-off reads the top's hold at +12.4 
 The power figure falls by 0.12 mW. The hold buffers that went drew little, and the swaps to higher
 thresholds save leakage, which at TT is 21 uW for all the own cells; the 40 spare flops on ``clk`` leaves draw
 21 uW.
+
+The stage's own checks were each seen to fail once on a bad input: the flat check after the size step on
+the first trial (``FAIL func ss setup slack -41.2 ps``), ``flow/recover/frozen_except.py`` on a removed-cell
+list that held a clock buffer and on an unreadable line, and ``flow/recover/power_split.py`` on a power
+table with the wrong header. The hand-off's check of the spare list was tried on lists with a missing cell,
+a wrong master, a wrong place, a bad line and a wrong name.

@@ -212,9 +212,10 @@ faults found in the plan of the release 1.2 ECO (area and power recovery of the 
      - high
      - The hold-buffer and size steps leave alone every cell on a path that starts or ends at a tile pin and
        touch data-path cells only, never a clock buffer or clock gate. Flat timing runs after the size step
-       and at the end. Run r28 found the same effect on port paths, whose budgets count from a mean clock
-       arrival that flat timing takes over the tiles' registers too: those cells are left alone as well, and
-       the repair step ends with threshold swaps on the top's worst paths.
+       and at the end. Run r28 found that release 1.1's worst flat path is in fact the ``wgt_ready`` port
+       path, whose budget counts from a mean clock arrival that flat timing takes over the tiles' registers
+       too: cells on port paths are left alone as well, and the repair step ends with threshold swaps on the
+       top's worst paths.
      - flat timing in func at SS after the size step (``make recover-flat-size``, which gates the spares
        step), and ``make flat-timing`` on the recovered top at the end (runs r28 and r29)
    * - RC-2

@@ -824,12 +824,12 @@ Clock buffers and clock gates are never removed, resized or swapped.
 The hold-buffer and size steps also leave alone every cell on a path that starts or ends at a tile pin or
 a port.
 
-The reason is that the top alone times a path through a tile pin against the tile's Liberty view, which
-hides part of the tile side of the path.
-In release 1.1 the worst flat path crosses a tile pin at +8.6 ps of setup, while the top alone has no path
-below +23.4 ps, so the top reads such a path about 15 ps better than it is.
-A cell on the top side of such a path can look free to slow down while it has no slack to give.
-Flat timing of the whole hierarchy is therefore run after the size step as well as at the end (RC-1).
+The reason is that the top alone reads both kinds of path more kindly than flat timing of the hierarchy.
+A path through a tile pin is timed against the tile's Liberty view, which hides part of the tile side of the
+path. A port's budget counts from the mean clock arrival, which flat timing takes over the tiles' registers
+too. In release 1.1 the worst flat path, to the ``wgt_ready`` port, reads +8.6 ps of setup, while the top
+alone has no path below +23.4 ps. A cell on such a path can look free to slow down while it has no slack to
+give. Flat timing of the whole hierarchy is therefore run after the size step as well as at the end (RC-1).
 
 The bar on threshold voltage is a count, not a share.
 Removing cells lowers the total while the SLVT cells stay, so the share rises even when no SLVT cell is

@@ -19,6 +19,7 @@ all: timing
 include flow/tile/config.mk flow/top/config.mk
 include flow/eco.mk
 include flow/recover.mk
+include flow/metal.mk
 
 # synthesis
 define synth_rules

@@ -5,10 +5,14 @@ Interface
 This page gives what is seen at the ports of ``dba_top`` and ``dba_tile`` and in the ring registers, and what
 happens where requests meet on one resource.
 The function and the data formats are in :doc:`plan`.
-It holds for both releases of the top.
+It holds for every release of the top.
 Release 1.1 adds the ``TILE_COUNT`` register and ``STATUS`` bit 6, and every place that depends on them names
 release 1.1. Release 1.0, the released design, reads 0 at address 3 and in ``STATUS`` bit 6.
-The ports of both levels are the same in both releases.
+Release 1.2 changes no function.
+Release 1.3 lets ``clear_status`` clear the tile count and takes a ``COMMAND`` written during a core reset when
+the reset ends; the places that this changes name release 1.3, and what they name release 1.1 for holds in
+releases 1.1 and 1.2.
+The ports of both levels are the same in every release.
 
 Top-level ports
 ===============
@@ -317,7 +321,8 @@ The ring master waits 4 ``ring_clk`` cycles after ``ring_rst_n`` rises before se
      - ``COMMAND``
      - write
      - 0
-     - 0: ``restart``, 1: ``clear_status``; writing 1 issues the command, reads return 0
+     - 0: ``restart``, 1: ``clear_status``; writing 1 issues the command, reads return 0; release 1.3:
+       ``clear_status`` also clears the tile count
    * - 2
      - ``STATUS``
      - read
@@ -342,7 +347,8 @@ The ring master waits 4 ``ring_clk`` cycles after ``ring_rst_n`` rises before se
      - Meaning
    * - 0
      - ``abort``
-     - sticky: a core reset happened; cleared by ``clear_status``
+     - sticky: a core reset happened; cleared by ``clear_status``, including one written during that reset
+       (release 1.3)
    * - 1
      - ``discarding``
      - the streams are discarded until ``restart``
@@ -378,14 +384,36 @@ Tile count
 Release 1.1 counts pixel tiles in a ``clk`` register of the core.
 It counts every ``clk`` edge where ``res_valid``, ``res_ready`` and ``res_last`` are all 1 at the ports, and the
 count rises one cycle after that edge. It wraps from 255 to 0.
-Only a core reset clears it, so the firmware reads differences modulo 256 (a read of 250 followed by a read of
-3 means 9 more tiles).
+In releases 1.1 and 1.2 only a core reset clears it, so the firmware reads differences modulo 256 (a read of
+250 followed by a read of 3 means 9 more tiles).
+
 The ring node keeps its own copy, loaded with ``STATUS`` by every status transfer, and ``TILE_COUNT`` reads
 that copy.
 The firmware must ignore ``TILE_COUNT`` while ``STATUS.current`` is 0.
 Writes to address 3 are ignored and the data byte echoes the register's value, as for ``STATUS``.
 
-.. list-table:: What changes the tile count (release 1.1)
+In release 1.3 ``clear_status`` clears the count as well.
+The clear acts on the ``clk`` edge where the command reaches the core, and the count then loads 0, or 1 if a
+counted last beat lands on that same edge (its last beat moved one cycle before), so that a pixel tile whose
+last beat moved is never lost.
+The firmware can therefore write ``COMMAND`` with ``clear_status`` at the start of a frame and read
+``TILE_COUNT`` once at its end.
+A ``TILE_COUNT`` read frame whose header is sampled 20 ``ring_clk`` cycles or more after the reference edge
+returns a count taken after the clear (0 when no last beat has moved since).
+The reference edge is the later of the ``ring_clk`` edge that samples the ``COMMAND`` frame's data byte and the
+first ``ring_clk`` edge after ``rst_n`` rises.
+``STATUS.abort`` is cleared by the same command one ``clk`` cycle after the count, so it can need one more
+status transfer, and reads 0 from 28 ``ring_clk`` cycles after the reference edge.
+A ``COMMAND`` written while the core is in reset waits in the ring node, and when the reset ends it lands with
+the configuration replay, in the first ``clk`` cycle after the internal reset is released.
+It then clears the count and the ``STATUS.abort`` that this reset set, and a ``restart`` in it ends the
+discarding state.
+A command that the core took less than about two ``ring_clk`` cycles before a core reset can have its
+acknowledge cut off by that reset, and then lands a second time when the reset ends.
+A ``clear_status`` written right before a core reset can in this way clear the ``STATUS.abort`` of that reset,
+so firmware that resets the core leaves the 20 cycles of the bound after its last ``COMMAND`` write first.
+
+.. list-table:: What changes the tile count
    :header-rows: 1
 
    * - Event
@@ -405,9 +433,18 @@ Writes to address 3 are ignored and the data byte echoes the register's value, a
      - cleared to 0
      - 0
      - 0 until the first status transfer lands
-   * - ``clear_status``, ``restart``
+   * - ``restart``
      - unchanged
      - unchanged
+     - unchanged
+   * - ``clear_status``, releases 1.1 and 1.2
+     - unchanged
+     - unchanged
+     - unchanged
+   * - ``clear_status``, release 1.3
+     - loads 0, or 1 with a counted last beat on the same edge
+     - keeps the old count until the first status transfer that starts after the clear lands; within the bound
+       above
      - unchanged
 
 Where requests meet
@@ -446,9 +483,16 @@ Where requests meet
      - the sequencer inserts idle cycles at the group boundary; results are unchanged
    * - Last result beat in the cycle where a record error or an abort is raised (release 1.1)
      - the beat moves and the pixel tile is counted
-   * - ``clear_status`` or ``restart`` in the cycle of a last result beat (release 1.1)
+   * - ``clear_status`` or ``restart`` in the cycle of a last result beat (releases 1.1 and 1.2)
      - the count is not changed by either command, and a last beat that moves is counted; a pixel tile whose
        result stream ``restart`` cuts short is not counted, because its last beat never moves
+   * - ``restart`` in the cycle of a last result beat (release 1.3)
+     - the count is not changed by the command, and a last beat that moves is counted; a pixel tile whose
+       result stream ``restart`` cuts short is not counted, because its last beat never moves
+   * - ``clear_status`` on the edge of a counted last beat, or one ``clk`` cycle before or after it
+       (release 1.3)
+     - a clear on the counting edge leaves 1; a clear one cycle before leaves 0 and the beat then counts to 1;
+       a clear one cycle after leaves 0, since that beat was counted before the clear
    * - ``TILE_COUNT`` read right after a ring reset alone (release 1.1)
      - reads 0 with ``STATUS.current`` at 0, and the firmware ignores it; the count returns with the next status
        transfer
@@ -456,3 +500,13 @@ Where requests meet
      - the two values can come from two status transfers
    * - Core reset in mid-traffic (release 1.1)
      - the count goes to 0, and a pixel tile cut short by the reset is not counted
+   * - ``COMMAND`` written while the core is in reset (release 1.3)
+     - the command waits and lands with the replay when the reset ends; ``clear_status`` then clears the count
+       and the ``STATUS.abort`` that this reset set, within the bound counted from the rise of ``rst_n``
+   * - ``COMMAND`` with ``clear_status`` written in the first ``ring_clk`` cycle after ``rst_n`` rises, or in the
+       first allowed cycle after ``ring_rst_n`` rises (release 1.3)
+     - the clear lands with the replay or in the transfer after it, and ``TILE_COUNT`` reads the cleared count
+       within the bound, with ``STATUS.current`` at 1
+   * - ``COMMAND`` written while the core is in reset (releases 1.0 to 1.2)
+     - lost: the core acknowledges the transfer without taking it when the reset ends, so the firmware writes
+       it again after ``STATUS.config_wait`` has fallen

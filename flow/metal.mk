@@ -35,3 +35,85 @@ $(M)/synth/synth.v: $(M)/synth.hash
 	touch $@
 
 metal-synth: $(M)/synth/synth.v
+
+# The metal-only steps on the routed 1.2 top, each with its own output. The trial reads
+# sign-off's parasitics of that top and saves nothing.
+MT = $(M)/top
+METAL_START = $(RC)/top/final.odb
+METAL_SIGNOFF_TOP = $(CHECK_SIGNOFF)/dba_top_recovered
+METAL_SETTINGS = flow/metal/common.tcl flow/recover/common.tcl flow/eco/common.tcl flow/open.tcl $(LAYOUT_HOOKS) \
+    flow/top/layers.tcl flow/top/global_route.tcl $(top_SDC) $(top_MACRO_LIBS) $(top_MACRO_LIBS_FAST)
+METAL_ENV = LEVEL=$(top_TOP) LEVEL_DIR=flow/top STAGE_DIR=$(MT) SDC=$(top_SDC) \
+    MACRO_LEFS="$(top_MACRO_LEFS)" MACRO_LIBS="$(top_MACRO_LIBS)" MACRO_LIBS_FAST="$(top_MACRO_LIBS_FAST)"
+
+.PHONY: metal metal-trial metal-timing
+
+$(MT)/trial.hash: FORCE $(METAL_START)
+	@mkdir -p $(MT)/logs
+	@$(STAMP) $@ flow/metal/trial.tcl $(METAL_SETTINGS) $(METAL_START) \
+	    $(METAL_SIGNOFF_TOP)/parasitics/SS.spef $(METAL_SIGNOFF_TOP)/parasitics/FF.spef
+
+$(MT)/trial_func.rpt $(MT)/trial_shift.rpt &: $(MT)/trial.hash
+	for mode in func shift; do \
+	    $(METAL_ENV) STAGE=eco STAGE_IN=$(METAL_START) SIGNOFF_MODE=$$mode \
+	    ECO_SPEF_SS=$(METAL_SIGNOFF_TOP)/parasitics/SS.spef ECO_SPEF_FF=$(METAL_SIGNOFF_TOP)/parasitics/FF.spef \
+	        $(LAYOUT) flow/metal/trial.tcl > $(MT)/logs/trial_$$mode.log 2>&1 \
+	        || { tail -30 $(MT)/logs/trial_$$mode.log; exit 1; }; \
+	done
+
+metal-trial: $(MT)/trial_func.rpt $(MT)/trial_shift.rpt
+	@cat $^
+
+# rewire on the released database
+$(MT)/rewire.hash: FORCE $(METAL_START)
+	@mkdir -p $(MT)/logs
+	@$(STAMP) $@ flow/metal/rewire.tcl $(METAL_SETTINGS) $(METAL_START)
+
+$(MT)/metal_rewire.def: $(MT)/rewire.hash
+	$(METAL_ENV) STAGE=eco STAGE_IN=$(METAL_START) \
+	    $(LAYOUT) flow/metal/rewire.tcl > $(MT)/logs/rewire.log 2>&1 || { tail -30 $(MT)/logs/rewire.log; exit 1; }
+
+# the changed nets routed in a scratch database and spliced into the rewired DEF
+$(MT)/route.hash: FORCE $(MT)/metal_rewire.def
+	@$(STAMP) $@ flow/metal/route.tcl flow/metal/splice.py $(METAL_SETTINGS) $(MT)/metal_rewire.def $(MT)/metal_changed.txt
+
+$(MT)/metal_route.def: $(MT)/route.hash
+	$(METAL_ENV) STAGE=metal_route \
+	    $(LAYOUT) flow/metal/route.tcl > $(MT)/logs/route.log 2>&1 || { tail -30 $(MT)/logs/route.log; exit 1; }
+	@if [ -s $(MT)/metal_route_drc.rpt ]; then echo "FAIL the router left violations: $(MT)/metal_route_drc.rpt"; exit 1; fi
+	python3 flow/metal/splice.py --rewired $(MT)/metal_rewire.def --routed $(MT)/metal_scratch.def \
+	    --nets $(MT)/metal_changed.txt --out $@
+
+# the database of the result, timed on extracted wires in both modes
+$(MT)/final.hash: FORCE $(MT)/metal_route.def
+	@$(STAMP) $@ flow/metal/final.tcl $(METAL_SETTINGS) $(MT)/metal_route.def
+
+$(MT)/final.odb $(MT)/final.def &: $(MT)/final.hash
+	$(METAL_ENV) STAGE=metal_final \
+	    $(LAYOUT) flow/metal/final.tcl > $(MT)/logs/final.log 2>&1 || { tail -30 $(MT)/logs/final.log; exit 1; }
+	@if [ -s $(MT)/metal_antennas.rpt ]; then echo "FAIL antenna violations: $(MT)/metal_antennas.rpt"; exit 1; fi
+
+$(MT)/timing.hash: FORCE $(MT)/final.odb
+	@$(STAMP) $@ flow/metal/timing.tcl $(METAL_SETTINGS) $(MT)/final.odb $(MT)/metal_endpoints.txt
+
+$(MT)/metal_timing_func.rpt $(MT)/metal_timing_shift.rpt &: $(MT)/timing.hash
+	for mode in func shift; do \
+	    $(METAL_ENV) STAGE=eco STAGE_IN=$(MT)/final.odb SIGNOFF_MODE=$$mode \
+	        $(LAYOUT) flow/metal/timing.tcl > $(MT)/logs/timing_$$mode.log 2>&1 \
+	        || { tail -30 $(MT)/logs/timing_$$mode.log; exit 1; }; \
+	done
+
+metal-timing: $(MT)/metal_timing_func.rpt $(MT)/metal_timing_shift.rpt
+	@cat $^
+
+# GDS of the metal-only top, merged with the unchanged tile's as in the flow
+$(MT)/gds.hash: FORCE $(MT)/final.odb
+	@$(STAMP) $@ $(MT)/final.odb $(MT)/final.def flow/gds.py $(LAYER_TECH) $(top_MACRO_GDS)
+
+$(MT)/final.gds: $(MT)/gds.hash
+	klayout -zz -rd lyt=$(LAYER_TECH) -rd def_file=$(MT)/final.def -rd gds_out=$@ \
+	    -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(top_MACRO_LEFS))" \
+	    -rd gds_files="$(CELL_GDS) $(top_MACRO_GDS)" -rd allow_empty=fakeram_ \
+	    -r flow/gds.py > $(MT)/logs/gds.log 2>&1 || (tail -20 $(MT)/logs/gds.log; exit 1)
+
+metal: $(MT)/final.gds $(MT)/metal_timing_func.rpt $(M)/synth/synth.v

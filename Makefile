@@ -13,7 +13,7 @@ export PLATFORM_DIR TECH_LEF RC_SCRIPT THREADS
 export CELL_LEFS DONT_USE_CELLS
 export SLOW_LIBS FAST_LIBS RCX_RULES
 
-.PHONY: all synth tile top timing gds handoff signoff signoff-tile signoff-top signoff-eco signoff-recovered pictures ci model-check bench check-design check-targets equivalence early clean-flow FORCE
+.PHONY: all synth tile top timing gds handoff signoff signoff-tile signoff-top signoff-eco signoff-recovered signoff-metal pictures ci model-check bench check-design check-targets equivalence early clean-flow FORCE
 all: timing
 
 include flow/tile/config.mk flow/top/config.mk
@@ -118,21 +118,25 @@ endef
 $(eval $(call top_abstract_rules,$(B)/top))
 $(eval $(call top_abstract_rules,$(E)/top))
 $(eval $(call top_abstract_rules,$(RC)/top))
+$(eval $(call top_abstract_rules,$(MT)))
 
 # Hand-off set: every view of both levels as sign-off judged them, the loop-slack report and a
 # manifest. It takes the GDS and the sign-off runs as they stand and remakes neither, and the
 # manifest fails where a run is missing, incomplete or of other files. Netlist and SPEF are
 # the sign-off run's own. The level's SDC needs the sign-off command's helper for its port
 # budgets, so each mode at each corner is also written out as the timing session applied it.
-# The release's top is the recovered top of release 1.2, which also hands over its list of
-# spare cells. HANDOFF_TOP=build/eco/tile_count/top HANDOFF_TOP_RUN=dba_top_eco
-# HANDOFF_LOOP=build/checks/eco/loop_slack.rpt gives release 1.1's, and HANDOFF_TOP=build/flow/top
+# The release's top is the metal-only top of release 1.3, which also hands over its list of
+# spare cells, each used or free. HANDOFF_TOP=build/eco/recovery/top HANDOFF_TOP_RUN=dba_top_recovered
+# HANDOFF_LOOP=build/checks/recovered/loop_slack.rpt gives release 1.2's,
+# HANDOFF_TOP=build/eco/tile_count/top HANDOFF_TOP_RUN=dba_top_eco
+# HANDOFF_LOOP=build/checks/eco/loop_slack.rpt release 1.1's, and HANDOFF_TOP=build/flow/top
 # HANDOFF_TOP_RUN=dba_top HANDOFF_LOOP=build/checks/final/loop_slack.rpt release 1.0's.
 H = build/handoff
-HANDOFF_TOP = $(RC)/top
-HANDOFF_TOP_RUN = dba_top_recovered
-HANDOFF_LOOP = build/checks/recovered/loop_slack.rpt
-HANDOFF_EXTRA = $(if $(filter $(RC)/top,$(HANDOFF_TOP)),dba_top_spares.txt=$(RC)/top/spares.txt)
+HANDOFF_TOP = $(MT)
+HANDOFF_TOP_RUN = dba_top_metal
+HANDOFF_LOOP = build/checks/metal/loop_slack.rpt
+HANDOFF_EXTRA = $(if $(filter $(RC)/top,$(HANDOFF_TOP)),dba_top_spares.txt=$(RC)/top/spares.txt) \
+    $(if $(filter $(MT),$(HANDOFF_TOP)),dba_top_spares.txt=$(MT)/spares.txt)
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = ss tt ff
 signoff_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
@@ -157,6 +161,7 @@ handoff_sdc = for role in write check; do \
 	done
 
 handoff: $(HANDOFF_TOP)/abstract/dba_top.lef $(B)/tile/abstract/dba_tile.lef $(HANDOFF_LOOP) \
+    $(if $(filter $(MT),$(HANDOFF_TOP)),$(MT)/spares.txt) \
     $(foreach run,$(HANDOFF_TOP_RUN) dba_tile,$(addprefix $(CHECK_SIGNOFF)/$(run)/,report.json layout/final.v parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef))
 	@test "$(CHECK_STAGE)" = final || { echo "FAIL the hand-off takes the final layout, not CHECK_STAGE=$(CHECK_STAGE)"; exit 1; }
 	@for layout in $(HANDOFF_TOP) $(B)/tile; do \
@@ -274,12 +279,15 @@ check-targets: check-targets-tile check-targets-top
 SIGNOFF_OUT = build/signoff-ci
 
 # The recovered top shares the bench of release 1.1, so only its lock and design checks run here.
-bench: eco-src
+# The bench of release 1.3 runs both mutant draws, the release's and that of seed 7.
+bench: eco-src metal-src
 	status=0; \
 	signoff run signoff/dba_top.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/bench || status=1; \
 	signoff run signoff/dba_tile.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/bench_tile || status=1; \
 	signoff run signoff/dba_top_eco.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/bench_eco || status=1; \
 	signoff run signoff/dba_top_recovered.toml --only lock,design -j 8 --out $(SIGNOFF_OUT)/lock_recovered || status=1; \
+	signoff run signoff/dba_top_metal.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/bench_metal || status=1; \
+	signoff run signoff/dba_top_metal.toml --only design,mutants --seed 7 -j 8 --out $(SIGNOFF_OUT)/mutants_metal_seed7 || status=1; \
 	exit $$status
 
 early: $(B)/tile/detail_place.odb $(B)/top/detail_place.odb
@@ -304,8 +312,12 @@ signoff-eco: $(E)/top/final.gds
 signoff-recovered: $(RC)/top/final.gds
 	signoff run signoff/dba_top_recovered.toml -j 8
 
-SIGNOFF_STEPS = signoff-tile signoff-top eco signoff-eco recover signoff-recovered own-checks \
-    own-checks-eco own-checks-recovered handoff
+# Release 1.3 changes metal alone on the recovered top, after 1.2 is signed off.
+signoff-metal: $(MT)/final.gds $(M)/synth/synth.v
+	signoff run signoff/dba_top_metal.toml -j 8
+
+SIGNOFF_STEPS = signoff-tile signoff-top eco signoff-eco recover signoff-recovered metal signoff-metal own-checks \
+    own-checks-eco own-checks-recovered own-checks-metal handoff
 
 signoff: clean-flow
 	$(MAKE) gds

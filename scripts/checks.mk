@@ -12,9 +12,9 @@ CHECK_FLOW = build/flow
 CHECK_SIGNOFF = build/signoff
 
 # The top under check: the flow's top of release 1.0 (CHECK_TOP=flow), the routed top of
-# release 1.1 after the tile-count ECO (CHECK_TOP=eco) or the top of release 1.2 recovered from
-# it (CHECK_TOP=recovered), each with its own results folder C. The tile is the flow's in all
-# three. Loop slack and the IR sum read each level's sign-off run (tile_CHECK_RUN,
+# release 1.1 after the tile-count ECO (CHECK_TOP=eco), the top of release 1.2 recovered from
+# it (CHECK_TOP=recovered) or release 1.3's metal-only change of that (CHECK_TOP=metal), each
+# with its own results folder C. The tile is the flow's in all four. Loop slack and the IR sum read each level's sign-off run (tile_CHECK_RUN,
 # top_CHECK_RUN), whose report must carry the level's _CHECK_NAME.
 CHECK_TOP ?= flow
 tile_CHECK_DIR = $(CHECK_FLOW)/tile
@@ -28,7 +28,7 @@ CHECK_DESIGN ?= designs/dba_top.json
 CHECK_TB_CELLS ?= tb/cells
 C = build/checks/$(CHECK_STAGE)
 CHECK_RTL_DIR = build/checks/rtl
-else ifneq ($(filter eco recovered,$(CHECK_TOP)),)
+else ifneq ($(filter eco recovered metal,$(CHECK_TOP)),)
 ifneq ($(CHECK_STAGE),final)
 $(error the ECO'd top is checked at its final stage only, not CHECK_STAGE=$(CHECK_STAGE))
 endif
@@ -36,16 +36,24 @@ eco_CHECK_DIR = build/eco/tile_count/top
 eco_CHECK_NAME = dba_top_eco
 recovered_CHECK_DIR = build/eco/recovery/top
 recovered_CHECK_NAME = dba_top_recovered
+metal_CHECK_DIR = build/eco/metal/top
+metal_CHECK_NAME = dba_top_metal
 top_CHECK_DIR ?= $($(CHECK_TOP)_CHECK_DIR)
 top_CHECK_RUN ?= $(CHECK_SIGNOFF)/$($(CHECK_TOP)_CHECK_NAME)
 top_CHECK_NAME = $($(CHECK_TOP)_CHECK_NAME)
-# Release 1.2 changes no function, so both ECO'd tops take the sources and bench of 1.1.
+# Release 1.2 changes no function, so the tops of 1.1 and 1.2 take the sources and bench of
+# 1.1; release 1.3 takes its own.
+ifeq ($(CHECK_TOP),metal)
+CHECK_DESIGN ?= designs/dba_top_metal.json
+CHECK_TB_CELLS ?= build/eco/metal/src/tb/cells
+else
 CHECK_DESIGN ?= designs/dba_top_eco.json
 CHECK_TB_CELLS ?= build/eco/tile_count/src/tb/cells
+endif
 C = build/checks/$(CHECK_TOP)
 CHECK_RTL_DIR = $(C)/rtl
 else
-$(error CHECK_TOP is flow, eco or recovered, not $(CHECK_TOP))
+$(error CHECK_TOP is flow, eco, recovered or metal, not $(CHECK_TOP))
 endif
 
 # Parasitics of the stage: its own SPEF where the flow wrote one, else the checks extract or
@@ -62,7 +70,7 @@ CHECK_SRAMS = $(CHECK_TB_CELLS)/fakeram_256x128.v $(CHECK_TB_CELLS)/fakeram_256x
 CHECK_NETLISTS = $(C)/tile/netlist.v $(C)/top/netlist.v
 
 .PHONY: own-checks scan-shift scan-shift-tile scan-shift-top reset-known reset-known-rtl reset-known-netlist
-.PHONY: flat-timing loop-slack slvt-share stage-targets ir-sum checks-always own-checks-eco own-checks-recovered
+.PHONY: flat-timing loop-slack slvt-share stage-targets ir-sum checks-always own-checks-eco own-checks-recovered own-checks-metal
 
 checks-always:
 
@@ -174,7 +182,7 @@ loop-slack: $(C)/loop_slack.rpt
 	@cat $<
 
 ifeq ($(CHECK_TOP),flow)
-build/checks/eco/loop_slack.rpt build/checks/recovered/loop_slack.rpt: checks-always
+build/checks/eco/loop_slack.rpt build/checks/recovered/loop_slack.rpt build/checks/metal/loop_slack.rpt: checks-always
 	$(MAKE) --no-print-directory $@ CHECK_TOP=$(notdir $(@D)) CHECK_STAGE=final
 endif
 
@@ -215,8 +223,8 @@ own-checks:
 	done; \
 	exit $$status
 
-# the same checks on the ECO'd tops of releases 1.1 and 1.2
-own-checks-eco own-checks-recovered:
+# the same checks on the ECO'd tops of releases 1.1, 1.2 and 1.3
+own-checks-eco own-checks-recovered own-checks-metal:
 	$(MAKE) --no-print-directory own-checks CHECK_TOP=$(patsubst own-checks-%,%,$@)
 
 .DEFAULT_GOAL := $(checks_default_goal)

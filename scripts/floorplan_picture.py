@@ -22,6 +22,7 @@ COLOURS = {
     "tile": "#d6e4f5", "tile_edge": "#2f5f9e", "sram": "#fbe2c2", "sram_edge": "#b5620c",
     "halo": "#e9a3a3", "keepout": "#c0392b", "text": "#141414",
     "spares": "#d4145a",
+    "used": "#1b9e3f",
     "west": "#2e8b57", "east": "#8e44ad", "north": "#1f6fb2", "south": "#a0740a",
 }
 
@@ -257,7 +258,7 @@ class Painter:
         self.painter.end()
 
 
-def draw(def_file, lef_files, floorplan, stamp, picture, width, memories, cells, spares):
+def draw(def_file, lef_files, floorplan, stamp, picture, width, memories, cells, spares, used=()):
     macros = read_lefs(lef_files)
     design = read_def(def_file)
     halo = read_halo(floorplan)
@@ -275,6 +276,7 @@ def draw(def_file, lef_files, floorplan, stamp, picture, width, memories, cells,
     placed = []
     cell_boxes = []
     spare_boxes = []
+    used_boxes = []
     for name, master, x, y, orient in design["components"]:
         macro = macros.get(master)
         if macro is None:
@@ -284,7 +286,7 @@ def draw(def_file, lef_files, floorplan, stamp, picture, width, memories, cells,
         if macro.kind.startswith("BLOCK"):
             placed.append((name, master, orient, macro, transform, box))
         elif spares and name.startswith(spares):
-            spare_boxes.append(box)
+            (used_boxes if name in used else spare_boxes).append(box)
         elif cells and macro.kind not in ("CORE SPACER", "CORE WELLTAP"):
             cell_boxes.append(box)
     if not placed:
@@ -303,14 +305,14 @@ def draw(def_file, lef_files, floorplan, stamp, picture, width, memories, cells,
     # image frame
     side = 3.4 * FONT
     above = 3.0 * FONT
-    below = 7.6 * FONT
+    below = (9.4 if used_boxes else 7.6) * FONT
     scale = (width - 2 * side) / die.width()
     height = round(above + die.height() * scale + below)
     image = pya.QImage(width, height, pya.QImage.Format_RGB32)
     image.fill(pya.QColor(COLOURS["background"]))
     painter = Painter(image, scale, side, above, die)
     try:
-        paint(painter, design, die, placed, cell_boxes, on_edge, halo, build, def_file, memories, spare_boxes)
+        paint(painter, design, die, placed, cell_boxes, on_edge, halo, build, def_file, memories, spare_boxes, used_boxes)
     finally:
         painter.end()
 
@@ -327,7 +329,7 @@ def draw(def_file, lef_files, floorplan, stamp, picture, width, memories, cells,
           + f", {len(design['blockages'])} blockages, {ports} ports")
 
 
-def paint(painter, design, die, placed, cell_boxes, on_edge, halo, build, def_file, memories, spare_boxes):
+def paint(painter, design, die, placed, cell_boxes, on_edge, halo, build, def_file, memories, spare_boxes, used_boxes):
     units = design["units"]
     font = FONT
     scale = painter.scale
@@ -343,6 +345,8 @@ def paint(painter, design, die, placed, cell_boxes, on_edge, halo, build, def_fi
     # Spare cells are a few um across, so each is drawn 1.5 um larger on every side.
     for box in spare_boxes:
         painter.fill(painter.rect(box.enlarged(1.5, 1.5)), COLOURS["spares"])
+    for box in used_boxes:
+        painter.fill(painter.rect(box.enlarged(1.5, 1.5)), COLOURS["used"])
 
     # macros
     for *_, box in placed:
@@ -417,12 +421,17 @@ def paint(painter, design, die, placed, cell_boxes, on_edge, halo, build, def_fi
     if cell_boxes:
         entries.append(("cells", "cells"))
     if spare_boxes:
-        entries.append(("spares", f"{len(spare_boxes)} spare cells"))
+        entries.append(("spares", f"{len(spare_boxes)} free spares" if used_boxes else f"{len(spare_boxes)} spare cells"))
+    if used_boxes:
+        entries.append(("used", f"{len(used_boxes)} used spares"))
     if blocked:
         keeps = set().union(*blocked.values())
         shut = (["cells"] if "cells" in keeps else []) + layer_list(keeps - {"cells"})
         entries.append(("keepout", "keep-out: no " + ", ".join(shut)))
     for kind, text in entries:
+        if x + swatch.width + 0.6 * font * len(text) > die_rect.right:
+            row += 1.8 * font
+            x = die_rect.left
         rect = swatch.translated(x, row - swatch.height / 2)
         if kind == "keepout":
             painter.frame(rect, COLOURS["keepout"], 1.5, pya.Qt.BDiagPattern)
@@ -441,6 +450,17 @@ def paint(painter, design, die, placed, cell_boxes, on_edge, halo, build, def_fi
     painter.text(die_rect.left, row + 2.0 * font, caption, 0.9 * font, colour="#505050", align="left")
 
 
+def read_used(path):
+    """Names of the used spare cells, the first word of each line of the list."""
+    if not path:
+        return set()
+    with open(path) as lines:
+        names = {line.split()[0] for line in lines if line.strip()}
+    if not names:
+        raise PictureError(f"{path} names no used spare cell")
+    return names
+
+
 # Run by 'klayout -z' with -rd variables. Errors are raised, not passed to sys.exit, because
 # KLayout returns 0 after sys.exit with a message.
 settings = globals()
@@ -448,4 +468,5 @@ for required in ("def_file", "lefs", "floorplan", "stamp", "picture"):
     if required not in settings:
         raise PictureError(f"-rd {required}=... is missing")
 draw(def_file, lefs.split(), floorplan, stamp, picture, int(settings.get("width", "900")),
-     settings.get("memories", "fakeram_*"), settings.get("cells", "1") == "1", settings.get("spares", ""))
+     settings.get("memories", "fakeram_*"), settings.get("cells", "1") == "1", settings.get("spares", ""),
+     read_used(settings.get("used", "")))

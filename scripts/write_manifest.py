@@ -102,10 +102,13 @@ def read_spares(name, path, layout):
             if not words:
                 continue
             try:
-                cell, master, x, y, orientation = words
+                cell, master, x, y, orientation = words[:5]
                 place = (float(x), float(y))
             except ValueError:
-                fail(f"{name} line {number} is not: name master x_um y_um orientation")
+                fail(f"{name} line {number} is not: name master x_um y_um orientation [used function | free]")
+                return None
+            if len(words) > 5 and not (words[5] == "free" and len(words) == 6 or words[5] == "used" and len(words) > 6):
+                fail(f"{name} line {number}: after the orientation comes 'free' or 'used' and the function")
                 return None
             if not cell.startswith(SPARE_PREFIX) or cell in cells:
                 fail(f"{name} line {number}: {cell} is not a new name beginning with {SPARE_PREFIX}")
@@ -392,7 +395,8 @@ def main():
     if spares:
         masters = {master for master, _, _ in spares.values()}
         lines.append(f"dba_top_spares.txt lists {len(spares)} spare cells of {len(masters)} masters, one a line as")
-        lines.append("name, master, x and y of the lower-left corner in um, and orientation. The DEF that")
+        lines.append("name, master, x and y of the lower-left corner in um, and orientation, where a metal")
+        lines.append("change has used some followed by 'used' and the function, or 'free'. The DEF that")
         lines.append(f"sign-off judged ({spare_layout}) places each of them so, and no other cell")
         lines.append(f"named {SPARE_PREFIX}*.")
     for level in levels:

@@ -80,7 +80,9 @@ proc nearest_copy {copies polarity point} {
     return $best
 }
 
-# Objects of the change, found in the netlist by name and by connection
+# Objects of the change, found in the netlist by name and by connection. A register's copies
+# start from its QN, so their polarity 1 is the register's complement; the reset's start from
+# the core reset itself, active low.
 proc metal_objects {block} {
     set objects [dict create]
     for {set bit 0} {$bit < 8} {incr bit} {
@@ -227,7 +229,7 @@ proc metal_mapping {block objects} {
     # A NOR2x1 alone drives the clear to five clusters with over 500 ps of slew at SS, so the
     # cluster's buffer drives the far ones.
     if {$core_clear eq ""} {
-        set clear_n [nearest_copy [dict get $objects clear_copies] 0 $place]
+        set clear_n [nearest_copy [dict get $objects clear_copies] 1 $place]
         set reset_n [nearest_copy [dict get $objects reset_copies] 0 $place]
         set core_clear ${metal_prefix}core_clear
         set local_clear ${metal_prefix}core_clear_local

@@ -11,3 +11,5 @@ LAYOUT_HOOKS = tools/layout_hooks.tcl
 LAYOUT = LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -threads $(THREADS) -exit -no_init
 
 EQUIVALENCE = tools/eqcheck.sh
+
+SIMULATION = poppy sim

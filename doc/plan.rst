@@ -960,3 +960,136 @@ from 1,802 to 246. The recovered top signs off at +24.8 ps of setup at SS and +1
 timing reads +9.9 and +10.3 ps, the loop slack is +72.7 ps in each tile, the SLVT cells number 9,379 against
 10,230, and the workload draws 144.58 mW. The repair left hold 0.3 ps short of the 15 ps margin on the flow's
 extraction at one SRAM input, where more delay would cost that input's setup (run r28).
+
+Release 1.3
+===========
+
+Release 1.3 lets ``COMMAND.clear_status`` clear the core's tile count.
+The firmware reads ``TILE_COUNT`` as a difference modulo 256, so without a clear it must read the count at both
+ends of every frame; with it, a clear at the start of a frame and one read at its end are enough.
+The change is made on metal alone, with the spare cells of release 1.2: the base layers of the routed 1.2 top,
+fill included, stay exactly as they are, and so do the tile, the ports, the constraints and every register but
+those named below.
+:doc:`interface` gives the function, the read bound and the cases where requests meet.
+
+Function
+--------
+
+On a ``clk`` edge where ``core_clear_status`` is 1 the count loads 0, or 1 where a counted last beat
+(``last_beat``) lands on the same edge, so that a last beat that moved is never lost.
+The count's clock gate (``u_count_gate``) opens on ``last_beat | core_clear_status``.
+``restart`` still leaves the count alone.
+
+A ``COMMAND`` written while the core is in reset must act when the reset ends (MR-1 in :doc:`design_review`).
+Release 1.2 loses such a write.
+The ring node starts the transfer at once and clears its pending command, and the configuration receiver,
+held in reset, does not answer; when the reset ends it finds the request already high, and by design
+acknowledges without taking a request that was high before its reset ended.
+The replay that follows carries no command.
+Release 1.3 therefore also changes the configuration receiver: its ``armed`` flag is set, not cleared, in
+reset (parameter ``TAKE_AFTER_RESET``), so the transfer that waited is taken in the first ``clk`` cycle after
+the internal reset is released.
+Its data has been held since its request rose, so the take is as safe as any other.
+The one cost is a command that the core took less than about two ``ring_clk`` cycles before a core reset: if
+the reset cuts its acknowledge off before the ring node has seen it, the command lands again after the reset.
+The status receiver on the ring side keeps the release 1.2 behaviour.
+
+The interface gives the read bound in ``ring_clk`` cycles from the later of the ``COMMAND`` frame's data byte
+and the rise of ``rst_n``.
+``make ring-bound`` simulates the patched ring node alone (``scripts/ring_bound_tb.sv``) over random phases of
+the two clocks, 300 clears in each of three seeds, some right behind a ``CTRL`` write so that the clear waits
+for a transfer in flight, and 100 more written during a core reset.
+It saw the ring copy cleared at most 18 ``ring_clk`` edges after the edge that samples the ``COMMAND`` data
+byte, and at most 8 after the first edge after ``rst_n`` rises.
+A read frame whose header is sampled on one edge reads the copy as loaded on the next, so a read 17 cycles
+after the reference would do; the interface states 20, and the simulation fails if a read at that bound could
+miss the clear (with a bound of 16 it does).
+``STATUS.abort`` clears one ``clk`` cycle after the count and can miss one status transfer (about 8 ``ring_clk``
+cycles), so the interface states 28 cycles for it.
+
+The RTL change is ``eco/count_clear/rtl.patch``, stacked on ``eco/tile_count/rtl.patch``, and the bench change
+``eco/count_clear/tb.patch``, stacked on the tile-count bench patch.
+``make metal-src`` applies all four to a copy under ``build/eco/metal/src/``, and the patched top is
+synthesized with the release's script and settings.
+The released RTL, benches and scripts of releases 1.0, 1.1 and 1.2 stay as they are.
+
+Spare-cell mapping
+------------------
+
+``make metal-trial`` finds the objects of the change by name and connection on the routed 1.2 top, maps the
+patched logic onto the nearest free spare clusters and times the changed paths on sign-off's parasitics,
+without saving anything.
+Synthesis folded the AND of the clear pulse with the core reset into the clear's other loads, so the netlist
+has no ``core_clear_status`` net, and a spare NOR2 of the two complements makes it (MR-2).
+
+.. list-table:: Spare cells of release 1.3
+   :header-rows: 1
+
+   * - Function
+     - Cells
+   * - ``core_clear_status``, from the clear pulse's and the core reset's complements
+     - NOR2, and a buffer that drives the far clusters
+   * - bit 0: ``core_clear_status ? last_beat : increment``
+     - AO22, with inverters for the clear and for ``last_beat``
+   * - bits 1 to 7: ``~core_clear_status & increment``
+     - an inverter and a NOR2 each
+   * - count gate enable: ``enable | core_clear_status``
+     - NOR2 and inverter
+   * - ``armed`` next state: ``armed | ~request_sync | ~rst_n``
+     - NOR2 and NAND2
+
+That is 23 cells in six clusters, and 45 nets change: the 23 new outputs, the six clusters' tie nets, and 16
+nets that gain or lose a pin.
+A NOR2 alone drove the clear to five clusters with over 500 ps of slew at SS in the first layout, so the
+cluster's buffer drives the far ones.
+
+Metal-only steps
+----------------
+
+``make metal`` runs the change in ``build/eco/metal/``, one script and one output a step:
+
+1. Rewire.
+   The used spares' inputs leave their cluster's tie net for the new drivers, and their outputs take over the
+   loads. No cell is added, removed, resized or moved, and fill stays.
+2. Route.
+   In a scratch database read from the rewired DEF, every other routed net is turned into special wiring shape
+   by shape, so that the router treats it as fixed metal. The 45 changed nets are routed globally and in
+   detail on M2 to M7, and their routes are spliced into the rewired DEF. M8, M9 and the vias from M7 up carry
+   the power grid alone and are not touched.
+3. Final.
+   The spliced DEF is read into a database of its own and checked for antennas, and the top is timed on
+   extracted wires at SS and FF in func and in shift.
+4. GDS merge with the unchanged tile, and the hand-off set, whose spare list marks each spare as used, with
+   its function, or free.
+
+The metal top is signed off with ``signoff/dba_top_metal.toml``.
+It includes the top's locked limits unchanged and repeats the unlocked sections of release 1.2, its synthesized
+netlist is that of the twice-patched RTL, and its ``[frozen]`` table against the 1.2 DEF keeps ports, pins, pin
+order, outline, clock tree, placement and base layers, and holds the wires of V7, M8, V8 and M9.
+Its goals are no cell added, removed, resized or moved, and at most the trial's 45 nets rerouted.
+``make own-checks-metal`` runs every own check on the metal top.
+
+.. list-table:: Bars of release 1.3, against release 1.2 (run r29)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Setup at SS, top (sign-off)
+     - +24.8 ps
+     - at least +23.8 ps
+   * - Hold at FF, top
+     - +12.4 ps at sign-off, +14.7 ps on the flow's extraction
+     - at least +10 ps at sign-off, and the 15 ps margin on the flow's extraction where spares allow
+   * - Flat setup at SS and hold at FF, func
+     - +9.9 and +10.3 ps
+     - at least +8.9 and +9.3 ps, every scan input timed in shift
+   * - Loop slack, each of the eight tile instances
+     - +72.7 ps
+     - +72.7 ps, unchanged
+   * - SLVT cells
+     - 9,379
+     - 9,379, unchanged
+   * - Power of the workload at TT, IR drop
+     - 144.58 mW, 1.80% and 1.74%
+     - reported against release 1.2

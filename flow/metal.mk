@@ -132,3 +132,18 @@ doc/images/dba_top_metal.png: $(MT)/final.odb $(MT)/metal_rewire.def scripts/flo
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd def_file=$(MT)/final.def -rd stamp=$(MT)/final.hash \
 	    -rd lefs="$(CELL_LEFS) $(top_MACRO_LEFS)" -rd floorplan=flow/top/floorplan.tcl -rd picture=$@ -rd spares=spare_ \
 	    -rd used=$(MT)/metal_spares.txt -r scripts/floorplan_picture.py
+
+# The read bound of the clear, from a simulation of the patched ring node alone over random
+# clock phases; it fails if a read at the interface's bound can miss the cleared count.
+RING_BOUND = 20
+RING_BOUND_RTL = $(addprefix $(M)/src/rtl/,dba_ring_node.v dba_handshake_sender.v dba_handshake_receiver.v dba_sync.v dba_clock_gate.v)
+
+.PHONY: ring-bound
+ring-bound: $(M)/src/done
+	@mkdir -p $(M)/bound
+	for seed in 1 2 3; do \
+	    $(SIMULATION) --top ring_bound_tb --seed $$seed scripts/ring_bound_tb.sv $(RING_BOUND_RTL) \
+	        $(M)/src/tb/cells/ICGx1_ASAP7_75t_R.v +bound=$(RING_BOUND) > $(M)/bound/seed_$$seed.log 2>&1 \
+	        || { tail -5 $(M)/bound/seed_$$seed.log; exit 1; }; \
+	    tail -2 $(M)/bound/seed_$$seed.log; \
+	done

@@ -60,7 +60,9 @@ proc net_copies {net} {
     return $copies
 }
 
-# The copy of the given polarity whose driver stands nearest a point, or "" if none
+# The copy of the given polarity with a pin nearest a point, or "" if none. A new load taps
+# the net there, so a flop's weak output is not stretched to a far cluster when a buffered
+# copy already passes by.
 proc nearest_copy {copies polarity point} {
     set best ""
     set best_distance 0
@@ -69,12 +71,12 @@ proc nearest_copy {copies polarity point} {
         if {$sign != $polarity} {
             continue
         }
-        set driver [driver_of $net]
-        set place [expr {$driver eq "" ? $point : [inst_location [$driver getInst]]}]
-        set length [distance $place $point]
-        if {$best eq "" || $length < $best_distance} {
-            set best $net
-            set best_distance $length
+        foreach iterm [$net getITerms] {
+            set length [distance [inst_location [$iterm getInst]] $point]
+            if {$best eq "" || $length < $best_distance} {
+                set best $net
+                set best_distance $length
+            }
         }
     }
     return $best
@@ -161,9 +163,14 @@ proc free_spares {block} {
     return $spares
 }
 
+proc spare_cluster {inst} {
+    regexp {^spare_([0-9]+)_} [$inst getName] -> cluster
+    return $cluster
+}
+
 # Spares of the given kinds from the nearest cluster that has them all free; they are then
-# taken. Functions that share nets stay in one cluster this way.
-proc take_spares {kinds point} {
+# taken, unless take is 0. Functions that share nets stay in one cluster this way.
+proc take_spares {kinds point {take 1}} {
     upvar spares spares
     set best ""
     foreach cluster [dict keys $spares] {
@@ -190,10 +197,19 @@ proc take_spares {kinds point} {
         }
     }
     if {$best eq ""} {
+        if {!$take} {
+            return {}
+        }
         error "no cluster has free spares $kinds"
     }
-    dict set spares $best $best_free
+    if {$take} {
+        dict set spares $best $best_free
+    }
     return $best_cells
+}
+
+proc compare_distance {point a b} {
+    return [expr {[distance $point $a] - [distance $point $b]}]
 }
 
 # The patched logic as spare gates. Each entry: function, spare cell, its inputs by pin (a net
@@ -227,19 +243,20 @@ proc metal_mapping {block objects} {
     lassign $cells inverter multiplexer
     set cells [lrange $cells 2 end]
     # A NOR2x1 alone drives the clear to five clusters with over 500 ps of slew at SS, so the
-    # cluster's buffer drives the far ones.
+    # far clusters take it through buffers, given at the end. Until then @core_clear stands in
+    # for the far clusters' net.
+    set far_clear ""
     if {$core_clear eq ""} {
         set clear_n [nearest_copy [dict get $objects clear_copies] 1 $place]
         set reset_n [nearest_copy [dict get $objects reset_copies] 0 $place]
-        set core_clear ${metal_prefix}core_clear
         set local_clear ${metal_prefix}core_clear_local
         lappend mapping [list "core clear" [lindex $cells 0] [list A [$clear_n getName] B [$reset_n getName]] $local_clear {}]
-        lappend mapping [list "core clear, buffered" [lindex $cells 1] [list A $local_clear] $core_clear {}]
+        set far_clear [lindex $cells 1]
         set cells [lrange $cells 2 end]
     } else {
-        set core_clear [$core_clear getName]
-        set local_clear $core_clear
+        set local_clear [$core_clear getName]
     }
+    set core_clear @core_clear
     lappend mapping [list "core clear, inverted" $inverter [list A $local_clear] ${metal_prefix}core_clear_n {}]
     if {$last_beat eq ""} {
         set last_beat_n [nearest_copy [dict get $objects last_beat_copies] 1 $place]
@@ -262,13 +279,64 @@ proc metal_mapping {block objects} {
             ${metal_prefix}count_d_$bit [list [list [$register getName] D]]]
     }
 
-    # count gate: opens for the clear too
+    # count gate: opens for the clear too. The old enable comes from a NAND2x1, which cannot
+    # drive it to a far cluster on M2 to M4, so a NAND2 of the count's own cluster serves as
+    # the inverter where that cluster has no inverter left.
     set gate [dict get $objects count_gate]
-    lassign [take_spares {nor2 inv} [inst_location $gate]] nor inverter
+    set place [inst_location $gate]
+    lassign [take_spares {nor2 inv} $place] nor inverter
+    set near [take_spares {nor2 nand2} [inst_location $multiplexer] 0]
+    if {[llength $near] && [distance [inst_location [lindex $near 0]] $place] < [distance [inst_location $nor] $place]} {
+        dict lappend spares [spare_cluster $nor] nor2 $nor inv $inverter
+        lassign [take_spares {nor2 nand2} [inst_location $multiplexer]] nor inverter
+        set inverter_inputs [list A ${metal_prefix}count_enable_n B ${metal_prefix}count_enable_n]
+    } else {
+        set inverter_inputs [list A ${metal_prefix}count_enable_n]
+    }
     lappend mapping [list "count gate enable, inverted" $nor [list A [[dict get $objects count_enable] getName] B $core_clear] \
         ${metal_prefix}count_enable_n {}]
-    lappend mapping [list "count gate enable" $inverter [list A ${metal_prefix}count_enable_n] ${metal_prefix}count_enable \
+    lappend mapping [list "count gate enable" $inverter $inverter_inputs ${metal_prefix}count_enable \
         [list [list [$gate getName] ENA]]]
+
+    # The far clusters' clear: on M2 to M4 one buffer could not hold the slew under 320 ps at the
+    # clusters north and south of the count, so each side has its own.
+    if {$far_clear eq ""} {
+        set mapping [string map [list @core_clear $local_clear] $mapping]
+    } else {
+        set home [lindex [inst_location $far_clear] 1]
+        set home_cluster [spare_cluster $far_clear]
+        set sides [dict create]
+        foreach entry $mapping {
+            if {[string match *@core_clear* [lindex $entry 2]] && [spare_cluster [lindex $entry 1]] ne $home_cluster} {
+                dict lappend sides [expr {[lindex [inst_location [lindex $entry 1]] 1] > $home ? "north" : "south"}] \
+                    [inst_location [lindex $entry 1]]
+            }
+        }
+        set nets [dict create]
+        foreach side [lsort [dict keys $sides]] {
+            if {[dict size $nets] == 0} {
+                set buffer $far_clear
+            } else {
+                set nearest [lindex [lsort -command [list compare_distance [inst_location $far_clear]] [dict get $sides $side]] 0]
+                set buffer [lindex [take_spares {buf} $nearest] 0]
+            }
+            dict set nets $side ${metal_prefix}core_clear_$side
+            lappend mapping [list "core clear, buffered $side" $buffer [list A $local_clear] ${metal_prefix}core_clear_$side {}]
+        }
+        set resolved {}
+        foreach entry $mapping {
+            if {[string match *@core_clear* [lindex $entry 2]]} {
+                if {[spare_cluster [lindex $entry 1]] eq $home_cluster} {
+                    set net $local_clear
+                } else {
+                    set net [dict get $nets [expr {[lindex [inst_location [lindex $entry 1]] 1] > $home ? "north" : "south"}]]
+                }
+                lset entry 2 [string map [list @core_clear $net] [lindex $entry 2]]
+            }
+            lappend resolved $entry
+        }
+        set mapping $resolved
+    }
 
     # configuration receiver: armed through its reset
     set armed [dict get $objects armed]

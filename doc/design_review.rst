@@ -7,8 +7,9 @@ specification adopted, and the test, run or check that covers it.
 Rows DR-1 to DR-11 were found before design work, from the requirements and the plan alone. Rows SR-1 to SR-3
 come from a second reading of the plan against the requirements, and rows DF-n from faults that our own work
 found.
-Rows ER-1 to ER-5 are faults found in the plan of the release 1.1 ECO (the tile count), and rows RC-1 to RC-4
-faults found in the plan of the release 1.2 ECO (area and power recovery of the top, with spare cells).
+Rows ER-1 to ER-5 are faults found in the plan of the release 1.1 ECO (the tile count), rows RC-1 to RC-4
+faults found in the plan of the release 1.2 ECO (area and power recovery of the top, with spare cells), and
+rows MR-1 to MR-3 faults found in the plan of the release 1.3 metal-only ECO (the clear of the tile count).
 
 .. list-table::
    :header-rows: 1
@@ -243,3 +244,36 @@ faults found in the plan of the release 1.2 ECO (area and power recovery of the 
      - The bar is that the SLVT cell count does not rise. The 25% limit stands.
      - ``make slvt-share`` on the recovered top, and the SLVT count in the records of runs r28 and r29
        (release 1.2)
+   * - MR-1
+     - With the count and its ring copy at 37, ``rst_n`` is held low for 1 us and the ring master writes
+       ``COMMAND`` 0x02. Nothing crosses during the reset, so a read at the end of a bound counted from the
+       ``COMMAND`` frame still gives 37. The plan took the write to land when the reset ends, but release 1.2
+       loses it: the configuration receiver finds the request already high when its reset ends and
+       acknowledges it without taking it, and the replay carries no command.
+     - medium
+     - The specification says that such a write acts when the reset ends, with the replay, and the bound runs
+       from the later of the end of the ``COMMAND`` frame and the rise of ``rst_n``. To make that true, the
+       configuration receiver's ``armed`` flag is set in reset (``TAKE_AFTER_RESET``), so the waiting transfer
+       is taken in the first cycle after the reset, at the cost of two spare gates. A command taken less than
+       about two ``ring_clk`` cycles before a core reset can land a second time, which the interface states.
+     - the bench's core-reset cases with a ``COMMAND`` write during the reset, checking ``TILE_COUNT`` and
+       ``STATUS.abort`` after it; ``make ring-bound`` for the bound from the rise of ``rst_n``
+   * - MR-2
+     - The netlist may carry only ``clear_pulse``, with the AND with the core reset folded into its loads.
+       When the synchronized reset falls on the edge where ``clear_pulse`` and ``last_beat`` are both 1, the
+       RTL loads 0 while an AO22 on ``clear_pulse`` loads 1 into bit 0, and equivalence fails on
+       ``tile_count[0]``.
+     - medium
+     - The multiplexer selects on ``core_clear_status``. The 1.2 netlist has no such net, so a spare NOR2 of
+       the clear pulse's and the core reset's complements makes it (the trial, run r30, prints the finding).
+     - sign-off equivalence of the metal top against the resynthesized RTL with both patches (``equiv`` of
+       ``dba_top_metal``)
+   * - MR-3
+     - With the count at 5, a mutant in which the count loses its reset keeps 5 through a core reset in
+       mid-traffic. The bench's recovery writes ``COMMAND`` 0x03, which now zeroes the count, so every later
+       read matches and the mutant survives.
+     - low
+     - Every core-reset run reads ``TILE_COUNT`` after the replay and before the recovery's clear, and expects
+       0.
+     - the bench's core-reset runs, and both mutant draws on the 1.3 bench
+

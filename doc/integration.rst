@@ -10,11 +10,13 @@ configuration and status runs on ``ring_clk`` at 250 MHz, asynchronous to ``clk`
 pair, ``VDD`` and ``VSS``, which it takes on its M9 straps.
 
 These notes give what the SoC's integrator and the ISP's firmware need beyond the port and register tables of
-the Interface page. They describe release 1.1, whose top is the release 1.0 top with the pixel-tile count added
-by a functional ECO, and whose ports, pins, outline and supplies are those of release 1.0. Figures come from
+the Interface page. They describe release 1.3, whose top is the release 1.0 top with the pixel-tile count added
+by a functional ECO (release 1.1), its buffers recovered and spare cells added by a second ECO (release 1.2),
+and the count's clear made in metal on those spares (release 1.3). The ports, pins, outline and supplies of
+every release are those of release 1.0. Figures come from
 run r24, the release 1.0 build of commit ``86f27cf`` from an empty build folder, in which both levels signed
 off in both modes at SS, TT and FF, with and without the release bars (run record "r24: release 1.0"), except
-where the section Release 1.1 gives the figures of run r26 that the ECO changed.
+where the sections Release 1.1, Spare cells and Release 1.3 give the figures of later runs.
 Pin and strap positions are read from the routed DEF of that build, in um from the die's south-west corner.
 
 Views
@@ -687,6 +689,39 @@ through every chain:
 The chains hold 19,162 flops, the 40 spare flops among them, and at 100 MHz the longest shifts in 12.03 us.
 
 The tile has no spare cells, so a fix inside a tile needs new base layers of the tile.
+
+Release 1.3
+===========
+
+Release 1.3 lets ``COMMAND.clear_status`` clear the tile count, so the firmware no longer has to read
+``TILE_COUNT`` at both ends of every frame and take the difference modulo 256. It is a metal-only change of
+the release 1.2 top: the base layers, fill included, are release 1.2's, and so are the ports, pins, outline,
+keep-out, supply straps, scan chains and the tile. The hand-off views come from the metal top (the manifest
+names its sign-off run, ``dba_top_metal``).
+
+The firmware counts the pixel tiles of a frame this way:
+
+1. Before the first load of the frame, with the result stream of the last frame finished (``STATUS.busy`` at
+   0), write ``COMMAND`` 0x02. A ``restart`` in the same write (0x03) is allowed and acts in the same cycle.
+2. Run the frame.
+3. At its end, read ``STATUS`` and then ``TILE_COUNT``, at least 20 ``ring_clk`` cycles after the data byte of
+   the ``COMMAND`` frame. ``TILE_COUNT`` is then the number of pixel tiles whose last result beat moved since
+   the clear, as of the last status transfer (at most about 16 ``ring_clk`` cycles old), as long as
+   ``STATUS.current`` is 1 and ``STATUS.abort`` is 0.
+
+The clear also clears the sticky bits of ``STATUS``, as in every release. Firmware of release 1.2 that writes
+``clear_status`` in mid-frame to acknowledge an error will therefore find the count restarted from that
+point, and should take the count before it clears. A ``COMMAND`` written while ``rst_n`` is low now lands when
+the reset ends, with the configuration replay, and clears the count and the ``STATUS.abort`` of that reset.
+The bound then counts from the rise of ``rst_n``. Firmware that orders a core reset should leave those 20
+cycles after its last ``COMMAND`` write before asserting it, because a command taken just before the reset
+can land once more after it.
+
+The change uses 24 of the 440 spare cells, in clusters 12, 19, 21, 22 and 29, and leaves every spare flop
+free, so the chains keep the lengths of the release 1.2 table above. Its new wires run on M2 to M4.
+``dba_top_spares.txt`` of release 1.3 adds a field to each line, ``used`` followed by the function that the
+cell now serves, or ``free``. Every tie cell is marked used, because it still ties the free inputs of its
+cluster. The 376 free cells other than ties are spread over all 40 clusters, and 35 clusters are still whole.
 
 What the figures rest on
 ========================

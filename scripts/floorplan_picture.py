@@ -421,7 +421,7 @@ def paint(painter, design, die, placed, cell_boxes, on_edge, halo, build, def_fi
     if cell_boxes:
         entries.append(("cells", "cells"))
     if spare_boxes:
-        entries.append(("spares", f"{len(spare_boxes)} free spares" if used_boxes else f"{len(spare_boxes)} spare cells"))
+        entries.append(("spares", f"{len(spare_boxes)} free spares, ties" if used_boxes else f"{len(spare_boxes)} spare cells"))
     if used_boxes:
         entries.append(("used", f"{len(used_boxes)} used spares"))
     if blocked:

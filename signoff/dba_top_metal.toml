@@ -102,8 +102,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The trial (run r30) maps the change onto 23 spare cells and changes 45 nets: 23 new outputs,
-# the six clusters' tie nets and 16 nets that gain or lose a pin. No other net may be rerouted.
+# The trial (run r30) maps the change onto 24 spare cells and changes 45 nets: 24 new outputs,
+# the five clusters' tie nets and 16 nets that gain or lose a pin. No other net may be rerouted.
 [[goal]]
 figure = "nets_rerouted"
 max = 45

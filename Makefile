@@ -279,7 +279,8 @@ check-targets: check-targets-tile check-targets-top
 SIGNOFF_OUT = build/signoff-ci
 
 # The recovered top shares the bench of release 1.1, so only its lock and design checks run here.
-# The bench of release 1.3 runs both mutant draws, the release's and that of seed 7.
+# The second mutant draw of the 1.3 bench (seed 7) takes about seven minutes more, so it runs in
+# make signoff (mutants-seed7) and not here.
 bench: eco-src metal-src
 	status=0; \
 	signoff run signoff/dba_top.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/bench || status=1; \
@@ -287,8 +288,11 @@ bench: eco-src metal-src
 	signoff run signoff/dba_top_eco.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/bench_eco || status=1; \
 	signoff run signoff/dba_top_recovered.toml --only lock,design -j 8 --out $(SIGNOFF_OUT)/lock_recovered || status=1; \
 	signoff run signoff/dba_top_metal.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/bench_metal || status=1; \
-	signoff run signoff/dba_top_metal.toml --only design,mutants --seed 7 -j 8 --out $(SIGNOFF_OUT)/mutants_metal_seed7 || status=1; \
 	exit $$status
+
+.PHONY: mutants-seed7
+mutants-seed7: metal-src
+	signoff run signoff/dba_top_metal.toml --only design,mutants --seed 7 -j 8 --out $(SIGNOFF_OUT)/mutants_metal_seed7
 
 early: $(B)/tile/detail_place.odb $(B)/top/detail_place.odb
 	signoff run signoff/dba_tile.toml --early $(B)/tile/detail_place.def -j 4 --out $(SIGNOFF_OUT)/early_tile
@@ -316,8 +320,8 @@ signoff-recovered: $(RC)/top/final.gds
 signoff-metal: $(MT)/final.gds $(M)/synth/synth.v
 	signoff run signoff/dba_top_metal.toml -j 8
 
-SIGNOFF_STEPS = signoff-tile signoff-top eco signoff-eco recover signoff-recovered metal signoff-metal own-checks \
-    own-checks-eco own-checks-recovered own-checks-metal handoff
+SIGNOFF_STEPS = signoff-tile signoff-top eco signoff-eco recover signoff-recovered metal signoff-metal mutants-seed7 \
+    own-checks own-checks-eco own-checks-recovered own-checks-metal handoff
 
 signoff: clean-flow
 	$(MAKE) gds

@@ -344,6 +344,7 @@ model-check:
 ci:
 	status=0; \
 	$(MAKE) model-check || status=1; \
+	$(MAKE) metal-cases || status=1; \
 	$(MAKE) bench || status=1; \
 	$(MAKE) check-design-tile || status=1; \
 	$(MAKE) equivalence || status=1; \

@@ -60,7 +60,7 @@
     "plusargs": [
       "+test=workload +case=workload +cases=build/eco/metal/src/tests/cases",
       "+case=smoke +case2=short_tiles +test=tile_count +seed=1 +cases=build/eco/metal/src/tests/cases",
-      "+case=random_a +seed=2 +cases=build/eco/metal/src/tests/cases",
+      "+case=random_a +case2=saturation +seed=2 +cases=build/eco/metal/src/tests/cases",
       "+case=random_b +test=reset_load +seed=3 +cases=build/eco/metal/src/tests/cases",
       "+case=random_c +test=reset_record +seed=4 +cases=build/eco/metal/src/tests/cases",
       "+case=dr2_boundary +test=reset_result +seed=5 +cases=build/eco/metal/src/tests/cases",

@@ -147,3 +147,10 @@ ring-bound: $(M)/src/done
 	        || { tail -5 $(M)/bound/seed_$$seed.log; exit 1; }; \
 	    tail -2 $(M)/bound/seed_$$seed.log; \
 	done
+
+# the bench case that the 1.3 bench patch adds, against a fresh run of its generator
+.PHONY: metal-cases
+metal-cases: $(M)/src/done
+	rm -rf $(M)/cases && mkdir -p $(M)/cases && cp -r $(M)/src/model $(M)/src/tests $(M)/cases/
+	cd $(M)/cases && python3 tests/gen_saturation.py > /dev/null
+	diff -r $(M)/src/tests/cases/saturation $(M)/cases/tests/cases/saturation

@@ -43,3 +43,9 @@ r29,7855f53,dba_tile,signoff,33.3,,9.5,0,0,1928.8,13612,release 1.2 from an empt
 r29,7855f53,dba_top,signoff,24.1,,9.8,0,0,4342.2,31065,release 1.0 top rebuilt; whole run SIGNOFF PASS (lock not applicable)
 r29,7855f53,dba_top_eco,signoff,23.4,,13.4,0,0,4361.7,31218,release 1.1 top rebuilt; whole run SIGNOFF PASS (lock not applicable)
 r29,7855f53,dba_top_recovered,signoff,24.8,,12.4,0,0,4211.5,30128,release 1.2 recovered top; whole run and --release SIGNOFF PASS (31 checks); 772 cells added (440 spares), 1862 removed, 5026 resized, 13897 nets rerouted; own checks pass; 144.58 mW
+r30,2a75c1f,dba_top_recovered,metal trial,23.5,,12.4,0,0,4211.5,30128,patched logic mapped onto 24 spare cells in five clusters; 45 nets change; changed paths at least +213 ps setup and +55 ps hold on sign-off's parasitics
+r31a,65d5529,dba_top_metal,signoff,,,,0,0,4211.5,30128,clear taken with the wrong polarity: equivalence fails on the eight count bits
+r31b,2507675,dba_top_metal,signoff,24.1,,12.4,0,0,4211.5,30128,new routes on M2 to M7; all but the function group pass; own flat setup +7.2 ps (bar +8.9) from coupling onto the core reset's trunk
+r31c,uncommitted,dba_top_metal,signoff,26.4,,12.4,0,0,4211.5,30128,new routes on M2 to M4 with one buffer for the clear: slew 322.6 ps at cluster 29 (limit 320) (working tree between 2507675 and 843008c)
+r31d,843008c,dba_top_metal,signoff,26.5,,12.4,0,0,4211.5,30128,two buffers for the clear, enable in the count's cluster, nearest-pin taps: electrical and routing pass; own flat +9.8/+10.3 ps
+r31e,2a75c1f,dba_top_metal,signoff,26.5,,12.4,0,0,4211.5,30128,whole run with the 1.3 bench on the working build with --record; mutants 28 of 30 and 18 of 20; seed-7 draw 25 of 30 (bar 26)

@@ -53,6 +53,25 @@ dba_top_eco,setup_slack_ns,0.023392
 dba_top_eco,synth_cells,14760
 dba_top_eco,timed_endpoints,29934
 dba_top_eco,wire_length_um,398708
+dba_top_metal,bench_cycles,46779
+dba_top_metal,bench_lanes,16
+dba_top_metal,bench_layer_cycles,9238
+dba_top_metal,bench_workload_end_ns,42243
+dba_top_metal,bench_workload_start_ns,657
+dba_top_metal,cell_area_um2,4211.48
+dba_top_metal,core_area_um2,63419
+dba_top_metal,die_area_um2,65645.4
+dba_top_metal,excepted_endpoints,92
+dba_top_metal,exceptions,12
+dba_top_metal,hold_slack_ns,0.012422
+dba_top_metal,layer_cycles_at_16_lanes,9238
+dba_top_metal,max_delays_ns,4.889
+dba_top_metal,period_ns,0.889
+dba_top_metal,power_mw,144.582
+dba_top_metal,setup_slack_ns,0.026486
+dba_top_metal,synth_cells,14777
+dba_top_metal,timed_endpoints,30014
+dba_top_metal,wire_length_um,400841
 dba_top_recovered,bench_cycles,46779
 dba_top_recovered,bench_lanes,16
 dba_top_recovered,bench_layer_cycles,9238

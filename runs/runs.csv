@@ -49,3 +49,8 @@ r31b,2507675,dba_top_metal,signoff,24.1,,12.4,0,0,4211.5,30128,new routes on M2 
 r31c,uncommitted,dba_top_metal,signoff,26.4,,12.4,0,0,4211.5,30128,new routes on M2 to M4 with one buffer for the clear: slew 322.6 ps at cluster 29 (limit 320) (working tree between 2507675 and 843008c)
 r31d,843008c,dba_top_metal,signoff,26.5,,12.4,0,0,4211.5,30128,two buffers for the clear, enable in the count's cluster, nearest-pin taps: electrical and routing pass; own flat +9.8/+10.3 ps
 r31e,2a75c1f,dba_top_metal,signoff,26.5,,12.4,0,0,4211.5,30128,whole run with the 1.3 bench on the working build with --record; mutants 28 of 30 and 18 of 20; seed-7 draw 25 of 30 (bar 26)
+r32,35ef26d,dba_tile,signoff,33.3,,9.5,0,0,1928.8,13612,release 1.3 from an empty build on a clean checkout; whole run and --release SIGNOFF PASS (28 checks); GDS the same bytes as the working build
+r32,35ef26d,dba_top,signoff,24.1,,9.8,0,0,4342.2,31065,release 1.0 top rebuilt; whole run SIGNOFF PASS (30 checks)
+r32,35ef26d,dba_top_eco,signoff,23.4,,13.4,0,0,4361.7,31218,release 1.1 top rebuilt; whole run SIGNOFF PASS (31 checks)
+r32,35ef26d,dba_top_recovered,signoff,24.8,,12.4,0,0,4211.5,30128,release 1.2 top rebuilt; whole run SIGNOFF PASS (31 checks)
+r32,35ef26d,dba_top_metal,signoff,26.5,,12.4,0,0,4211.5,30128,release 1.3 metal top; whole run and --release SIGNOFF PASS (31 checks); 0 cells added/removed/resized/moved, 45 nets rerouted; own checks pass; seed-7 draw 25 of 30 (bar 26)

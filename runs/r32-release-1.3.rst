@@ -141,3 +141,7 @@ CI
 ==
 
 ``.ci/run`` had passed on the commit this release was built from (``35ef26d``), in 919 s, before this run.
+After it, ``.ci/run`` passed on a clean clone of the release commit (``b9f47f8``) with an empty ``HOME`` and no
+specification lock beside the clone, in 1,049 s (the lock check of every configuration not applicable). A first
+try of that run under ``env -i`` failed in synthesis, since it cleared ``FLOW_HOME`` and the platform's Liberty
+path became ``/platforms/...``; the project takes the flow's location from that variable, as the README says.

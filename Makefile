@@ -20,6 +20,7 @@ include flow/tile/config.mk flow/top/config.mk
 include flow/eco.mk
 include flow/recover.mk
 include flow/metal.mk
+include flow/grade/grade.mk
 
 # synthesis
 define synth_rules
@@ -53,7 +54,7 @@ previous_final = detail_route
 define stage_rules
 $(B)/$(1)/$(2).hash: FORCE $(if $(filter floorplan,$(2)),$(B)/$(1)/synth/synth.v $($(1)_MACRO_LEFS),$(B)/$(1)/$(previous_$(2)).odb)
 	@$(STAMP) $$@ $(if $(filter floorplan,$(2)),$(B)/$(1)/synth/synth.v flow/$(1)/floorplan.tcl flow/plan.tcl $($(1)_MACRO_LEFS) $($(1)_MACRO_LIBS),$(B)/$(1)/$(previous_$(2)).odb flow/$(2).tcl) \
-	    flow/open.tcl $(LAYOUT_HOOKS) flow/$(1)/layers.tcl $(wildcard flow/$(1)/$(2).tcl) $($(1)_SDC) $($(1)_MACRO_LIBS) $($(1)_MACRO_LIBS_FAST)
+	    flow/open.tcl $(LAYOUT_HOOKS) flow/$(1)/layers.tcl $(wildcard flow/$(1)/$(2).tcl) $($(1)_SDC) $($(1)_MACRO_LIBS) $($(1)_MACRO_LIBS_FAST) $(GRADE_SETTINGS) $(GRADE_PINS)
 
 $(B)/$(1)/$(2).odb: $(B)/$(1)/$(2).hash
 	@mkdir -p $(B)/$(1)/logs
@@ -68,7 +69,7 @@ $(foreach level,tile top,$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(l
 # placed timing at the slow corner
 define timing_rules
 $(B)/$(1)/timing.hash: FORCE $(B)/$(1)/detail_place.odb
-	@$(STAMP) $$@ $(B)/$(1)/detail_place.odb flow/timing.tcl flow/open.tcl $(LAYOUT_HOOKS) flow/$(1)/layers.tcl $(wildcard flow/$(1)/timing.tcl) $($(1)_SDC) $($(1)_MACRO_LIBS)
+	@$(STAMP) $$@ $(B)/$(1)/detail_place.odb flow/timing.tcl flow/open.tcl $(LAYOUT_HOOKS) flow/$(1)/layers.tcl $(wildcard flow/$(1)/timing.tcl) $($(1)_SDC) $($(1)_MACRO_LIBS) $(GRADE_SETTINGS) $(GRADE_PINS)
 
 $(B)/$(1)/timing.rpt: $(B)/$(1)/timing.hash
 	LEVEL=$($(1)_TOP) LEVEL_DIR=flow/$(1) STAGE=timing STAGE_DIR=$(B)/$(1) SDC=$($(1)_SDC) \
@@ -80,7 +81,7 @@ $(eval $(call timing_rules,top))
 
 # abstract of the routed tile for the top
 $(B)/tile/abstract.hash: FORCE $(B)/tile/final.odb
-	@$(STAMP) $@ $(B)/tile/final.odb flow/abstract.tcl flow/open.tcl $(LAYOUT_HOOKS) flow/tile/layers.tcl $(tile_SDC)
+	@$(STAMP) $@ $(B)/tile/final.odb flow/abstract.tcl flow/open.tcl $(LAYOUT_HOOKS) flow/tile/layers.tcl $(tile_SDC) $(GRADE_SETTINGS) $(GRADE_PINS)
 
 $(B)/tile/abstract/dba_tile.lef $(B)/tile/abstract/dba_tile_ss.lib $(B)/tile/abstract/dba_tile_tt.lib $(B)/tile/abstract/dba_tile_ff.lib &: $(B)/tile/abstract.hash
 	@mkdir -p $(B)/tile/abstract

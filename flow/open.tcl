@@ -5,6 +5,10 @@ source $::env(LEVEL_DIR)/layers.tcl
 if {[info exists ::env(STAGE_IN)] && [file exists $::env(LEVEL_DIR)/$::env(STAGE).tcl]} {
     source $::env(LEVEL_DIR)/$::env(STAGE).tcl
 }
+# A speed grade's settings go over the release's, stage by stage.
+if {[info exists ::env(GRADE_SETTINGS)]} {
+    source $::env(GRADE_SETTINGS)
+}
 
 if {[info exists ::env(STAGE_IN)]} {
     read_db $::env(STAGE_IN)

@@ -1,5 +1,9 @@
 # ASAP7 views used by every stage
 
+ifeq ($(strip $(FLOW_HOME)),)
+$(error FLOW_HOME is not set: it must name the flow's installation, whose platforms/asap7 holds the ASAP7 views)
+endif
+
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 VTS = L R SL

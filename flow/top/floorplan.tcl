@@ -72,6 +72,12 @@ set die_height [expr {$core_height + $margin}]
 set sites [expr {int(round(($die_aspect * $die_height - $margin) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + $margin}]
+# A speed grade keeps the die of release 1.x, whatever its cell area.
+if {[info exists die_size]} {
+    lassign $die_size die_width die_height
+    set core_width [expr {$die_width - $margin}]
+    set core_height [expr {$die_height - $margin}]
+}
 puts [format "top logic %.1f um2 with scan, SRAMs %.1f um2, tile %.3f x %.3f um" $logic_area $sram_area $tile_width $tile_height]
 puts [format "top die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 initialize_floorplan -site asap7sc7p5t \
@@ -200,19 +206,45 @@ add_pdn_connect -grid tiles -layers {M5 M6}
 pdngen
 global_connect
 
-# Load pins go west, results east, weights north, and the ring, clocks, resets and test
-# south. West and east pins sit on M6 and the others on M7, above the macros' blockages.
-set channel_span [format "%.3f-%.3f" [expr {$core_left + $tile_width}] $east_left]
-foreach {pattern region} [list load_* left:* res_* right:* wgt_* top:$channel_span] {
-    set_io_pin_constraint -pin_names [lmap bterm [$block getBTerms] {expr {[string match $pattern [$bterm getName]] ? [$bterm getName] : [continue]}}] -region $region
-}
-set south {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND} && ![regexp {^(load|res|wgt)_} [$bterm getName]]} {
-        lappend south [$bterm getName]
+# A speed grade takes every signal pin from the released LEF's place, since the SoC routes
+# to it, and does not run the pin placer.
+if {[info exists pin_file]} {
+    set tech [$db getTech]
+    set file [open $pin_file]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*(#|$)} $line]} {
+            continue
+        }
+        lassign $line name layer x0 y0 x1 y1
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "$pin_file places $name, which is not a port"
+        }
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+        $pin setPlacementStatus PLACED
     }
+    close $file
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+            error "$pin_file has no pin for [$bterm getName]"
+        }
+    }
+} else {
+    # Load pins go west, results east, weights north, and the ring, clocks, resets and test
+    # south. West and east pins sit on M6 and the others on M7, above the macros' blockages.
+    set channel_span [format "%.3f-%.3f" [expr {$core_left + $tile_width}] $east_left]
+    foreach {pattern region} [list load_* left:* res_* right:* wgt_* top:$channel_span] {
+        set_io_pin_constraint -pin_names [lmap bterm [$block getBTerms] {expr {[string match $pattern [$bterm getName]] ? [$bterm getName] : [continue]}}] -region $region
+    }
+    set south {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && ![regexp {^(load|res|wgt)_} [$bterm getName]]} {
+            lappend south [$bterm getName]
+        }
+    }
+    set_io_pin_constraint -pin_names $south -region bottom:$channel_span
+    place_pins -hor_layers M6 -ver_layers M7 -min_distance 2 -min_distance_in_tracks
 }
-set_io_pin_constraint -pin_names $south -region bottom:$channel_span
-place_pins -hor_layers M6 -ver_layers M7 -min_distance 2 -min_distance_in_tracks
 
 save_stage floorplan

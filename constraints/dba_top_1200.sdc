@@ -122,6 +122,13 @@ if {$mode eq "shift"} {
     set_input_delay -clock ring_clk -min 0 $ring_reset
     set_output_delay {*}$ring -max 2000 $ring_scan_out
     set_output_delay {*}$ring -min 0 $ring_scan_out
+
+    if {![info exists ::SIGNOFF_MODE] && ![info exists ::env(SIGNOFF_MODE)]} {
+        # Flat timing counts the port budgets from the mean arrival over the tiles' registers
+        # as well, about 30 ps ahead of the top's own at FF (run r33). The layout flow alone
+        # repairs hold at the stream inputs against data 30 ps earlier.
+        set_input_delay {*}$core -min -30 [concat $load_in $weight_in $result_in]
+    }
 }
 
 # ring crossing

@@ -100,6 +100,28 @@ dict for {name net} $sram_clocks {
 }
 global_connect
 
+# A register that the level's settings clock early is moved from its leaf to the net that
+# many tree buffers above it, so that it launches ahead of the registers around it.
+if {[info exists early_clock_registers]} {
+    foreach inst [$block getInsts] {
+        if {![string match $early_clock_registers [$inst getName]]} {
+            continue
+        }
+        set iterm [$inst findITerm CLK]
+        set net [$iterm getNet]
+        for {set level 0} {$level < $early_clock_levels} {incr level} {
+            set driver [net_driver $net]
+            if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+                error "[$inst getName] has no tree buffer [expr {$level + 1}] levels above it"
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+        $iterm disconnect
+        $iterm connect $net
+        puts "[$inst getName] clocked from [$net getName], $early_clock_levels levels above its leaf"
+    }
+}
+
 # Port budgets follow the tree from here on.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -29,6 +29,12 @@ gds = "build/g1200/tile/final.gds"
 lib = { slow = "build/g1200/tile/abstract/dba_tile_ss.lib", typical = "build/g1200/tile/abstract/dba_tile_tt.lib", fast = "build/g1200/tile/abstract/dba_tile_ff.lib" }
 report = "build/signoff/dba_tile_1200/report.json"
 
+# The core reset's second stage hangs two tree levels above its leaf, ahead of the registers
+# around it, so that its trunk to the three stream readies fits the period (run r33).
+[[timing.offset]]
+name = ["u_rst_sync_core.stage_2$_DFF_P_"]
+reason = "the core reset synchronizer's second stage is clocked early for the reset-to-ready paths at the stream ports"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -54,3 +54,9 @@ r32,35ef26d,dba_top,signoff,24.1,,9.8,0,0,4342.2,31065,release 1.0 top rebuilt; 
 r32,35ef26d,dba_top_eco,signoff,23.4,,13.4,0,0,4361.7,31218,release 1.1 top rebuilt; whole run SIGNOFF PASS (31 checks)
 r32,35ef26d,dba_top_recovered,signoff,24.8,,12.4,0,0,4211.5,30128,release 1.2 top rebuilt; whole run SIGNOFF PASS (31 checks)
 r32,35ef26d,dba_top_metal,signoff,26.5,,12.4,0,0,4211.5,30128,release 1.3 metal top; whole run and --release SIGNOFF PASS (31 checks); 0 cells added/removed/resized/moved, 45 nets rerouted; own checks pass; seed-7 draw 25 of 30 (bar 26)
+r33,2c66648,dba_tile,synthesis,,,,,,1730.5,12694,grade trial: release 1.3 RTL at 833 ps
+r33,2c66648,dba_top,synthesis,,,,,,2446.0,14775,grade trial: own cells; tiles and SRAMs excluded
+r33,2c66648,dba_tile,detail_place,35.6,0.0,19.4,,,,,grade trial at 833 ps; ideal clocks; loop +67.4
+r33,2c66648,dba_top,detail_place,30.2,0.0,21.0,,,,,grade trial at 833 ps; ideal clocks; worst is the core reset to wgt_ready
+r33,2c66648,dba_tile,signoff_timing,33.4,,10.8,,,,,grade trial routed; signoff --only timing passes
+r33,2c66648,dba_top,signoff_timing,45.0,,7.0,,,,,grade trial routed; signoff --only timing passes; flat -1.7 setup and -4.8 hold on the layout's extraction

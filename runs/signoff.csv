@@ -15,6 +15,22 @@ dba_tile,setup_slack_ns,0.033278
 dba_tile,synth_cells,12344
 dba_tile,timed_endpoints,6814
 dba_tile,wire_length_um,54796.9
+dba_tile_1200,bench_cycles,12993
+dba_tile_1200,bench_lanes,16
+dba_tile_1200,bench_workload_end_ns,10830
+dba_tile_1200,bench_workload_start_ns,7
+dba_tile_1200,cell_area_um2,1975.04
+dba_tile_1200,core_area_um2,3117.87
+dba_tile_1200,die_area_um2,3367.37
+dba_tile_1200,excepted_endpoints,0
+dba_tile_1200,exceptions,2
+dba_tile_1200,hold_slack_ns,0.010821
+dba_tile_1200,period_ns,0.833
+dba_tile_1200,power_mw,5.08841
+dba_tile_1200,setup_slack_ns,0.033377
+dba_tile_1200,synth_cells,12694
+dba_tile_1200,timed_endpoints,6814
+dba_tile_1200,wire_length_um,56655.3
 dba_top,bench_cycles,46779
 dba_top,bench_lanes,16
 dba_top,bench_layer_cycles,9238

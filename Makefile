@@ -13,7 +13,7 @@ export PLATFORM_DIR TECH_LEF RC_SCRIPT THREADS
 export CELL_LEFS DONT_USE_CELLS
 export SLOW_LIBS FAST_LIBS RCX_RULES
 
-.PHONY: all synth tile top timing gds handoff signoff signoff-tile signoff-top signoff-eco signoff-recovered signoff-metal pictures ci model-check bench check-design check-targets equivalence early clean-flow FORCE
+.PHONY: all synth tile top timing gds handoff signoff signoff-tile signoff-top signoff-eco signoff-recovered signoff-metal pictures ci release-inputs model-check bench check-design check-targets equivalence early clean-flow FORCE
 all: timing
 
 include flow/tile/config.mk flow/top/config.mk
@@ -133,6 +133,7 @@ $(eval $(call top_abstract_rules,$(MT)))
 # HANDOFF_LOOP=build/checks/eco/loop_slack.rpt release 1.1's, and HANDOFF_TOP=build/flow/top
 # HANDOFF_TOP_RUN=dba_top HANDOFF_LOOP=build/checks/final/loop_slack.rpt release 1.0's.
 H = build/handoff
+HANDOFF_TILE_RUN = dba_tile
 HANDOFF_TOP = $(MT)
 HANDOFF_TOP_RUN = dba_top_metal
 HANDOFF_LOOP = build/checks/metal/loop_slack.rpt
@@ -147,7 +148,7 @@ handoff_level = $(1).gds=$(2)/final.gds $(1).lef=$(2)/abstract/$(1).lef $(1).v=$
     $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib=$(2)/abstract/$(1)_$(corner).lib \
         $(1)_$(corner).spef=$(CHECK_SIGNOFF)/$(3)/parasitics/$(call signoff_corner,$(corner)).spef)
 HANDOFF_COPIES = $(call handoff_level,dba_top,$(HANDOFF_TOP),$(HANDOFF_TOP_RUN),$(top_SDC)) \
-    $(call handoff_level,dba_tile,$(B)/tile,dba_tile,$(tile_SDC)) loop_slack.rpt=$(HANDOFF_LOOP) $(HANDOFF_EXTRA)
+    $(call handoff_level,dba_tile,$(B)/tile,$(HANDOFF_TILE_RUN),$(tile_SDC)) loop_slack.rpt=$(HANDOFF_LOOP) $(HANDOFF_EXTRA)
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
     dba_top_$(mode)_$(corner).sdc=$(top_SDC) dba_tile_$(mode)_$(corner).sdc=$(tile_SDC)))
 
@@ -163,7 +164,7 @@ handoff_sdc = for role in write check; do \
 
 handoff: $(HANDOFF_TOP)/abstract/dba_top.lef $(B)/tile/abstract/dba_tile.lef $(HANDOFF_LOOP) \
     $(if $(filter $(MT),$(HANDOFF_TOP)),$(MT)/spares.txt) \
-    $(foreach run,$(HANDOFF_TOP_RUN) dba_tile,$(addprefix $(CHECK_SIGNOFF)/$(run)/,report.json layout/final.v parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef))
+    $(foreach run,$(HANDOFF_TOP_RUN) $(HANDOFF_TILE_RUN),$(addprefix $(CHECK_SIGNOFF)/$(run)/,report.json layout/final.v parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef))
 	@test "$(CHECK_STAGE)" = final || { echo "FAIL the hand-off takes the final layout, not CHECK_STAGE=$(CHECK_STAGE)"; exit 1; }
 	@for layout in $(HANDOFF_TOP) $(B)/tile; do \
 	    test -f $$layout/final.gds || { echo "FAIL no $$layout/final.gds: make the layout, then sign the level off"; exit 1; }; \
@@ -178,6 +179,7 @@ handoff: $(HANDOFF_TOP)/abstract/dba_top.lef $(B)/tile/abstract/dba_tile.lef $(H
 	    $(call handoff_sdc,dba_tile,$(tile_SDC),,); \
 	done; done
 	python3 scripts/write_manifest.py --out $(H) --signoff $(CHECK_SIGNOFF) --run dba_top=$(HANDOFF_TOP_RUN) \
+	    --run dba_tile=$(HANDOFF_TILE_RUN) $(if $(HANDOFF_GRADE),--grade "$(HANDOFF_GRADE)") \
 	    --document specification doc/plan.rst --document interface doc/interface.rst --document model model/dba_model.py \
 	    $(HANDOFF_COPIES) $(HANDOFF_SDCS) > $(H)/manifest.txt.partial
 	mv $(H)/manifest.txt.partial $(H)/manifest.txt
@@ -245,7 +247,7 @@ timing: tile top
 FORCE:
 
 clean-flow:
-	rm -rf $(B) build/eco
+	rm -rf $(B) build/eco $(G)
 
 # equivalence of the placed tile with the RTL, scan enable low
 $(B)/tile/netlist.hash: FORCE $(B)/tile/detail_place.odb
@@ -321,8 +323,10 @@ signoff-recovered: $(RC)/top/final.gds
 signoff-metal: $(MT)/final.gds $(M)/synth/synth.v
 	signoff run signoff/dba_top_metal.toml -j 8
 
+# The grade of release 2.0 follows release 1.3's steps, from its own sources and build folder.
 SIGNOFF_STEPS = signoff-tile signoff-top eco signoff-eco recover signoff-recovered metal signoff-metal mutants-seed7 \
-    own-checks own-checks-eco own-checks-recovered own-checks-metal handoff
+    own-checks own-checks-eco own-checks-recovered own-checks-metal \
+    grade-gds signoff-tile-1200 signoff-top-1200 own-checks-g1200 handoff grade-handoff
 
 signoff: clean-flow
 	$(MAKE) gds
@@ -341,15 +345,23 @@ model-check:
 	cd $(B)/cases && python3 tests/tile/gen_tile_vectors.py > /dev/null
 	diff -r tests/tile $(B)/cases/tests/tile
 
-# Every step runs, so that one failure does not hide the others, and any failure fails ci.
+# The inputs of releases 1.0 to 1.3 against release 1.3's commit. Those that the grade shares
+# are judged by a rebuild of release 1.0 in a folder of its own instead.
+release-inputs:
+	python3 scripts/release_inputs.py --check
+
+# CI follows the grade. Release 1.x's benches run in make signoff. Every step runs, so that one
+# failure does not hide the others, and any failure fails ci.
 ci:
 	status=0; \
 	$(MAKE) model-check || status=1; \
 	$(MAKE) metal-cases || status=1; \
-	$(MAKE) bench || status=1; \
-	$(MAKE) check-design-tile || status=1; \
-	$(MAKE) equivalence || status=1; \
-	$(MAKE) tile top || status=1; \
-	$(MAKE) check-design-top check-targets || status=1; \
-	$(MAKE) early || status=1; \
+	$(MAKE) release-inputs || status=1; \
+	$(MAKE) grade-bench || status=1; \
+	$(MAKE) grade-check-design-tile || status=1; \
+	$(MAKE) grade-equivalence || status=1; \
+	$(MAKE) grade-tile grade-top || status=1; \
+	$(MAKE) grade-check-design-top || status=1; \
+	$(MAKE) grade-check-targets || status=1; \
+	$(MAKE) grade-early || status=1; \
 	exit $$status

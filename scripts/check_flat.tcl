@@ -88,6 +88,7 @@ if {![file readable $report]} {
 set timed {}
 set inputs {}
 set constraints {}
+set sdc_file {}
 set rows {}
 set pins {}
 set nets {}
@@ -108,7 +109,7 @@ foreach line [read_lines $report] {
             dict set inputs [lindex $line 1] [lrange $line 2 end]
         }
         constraints {
-            set constraints [lindex $line 1]
+            lassign [lrange $line 1 end] constraints sdc_file
         }
         loop - pins - nets {
             set store [dict get {loop rows pins pins nets nets} $kind]
@@ -287,8 +288,8 @@ interp alias $sdc set_timing_derate {} sdc_derate
 interp alias $sdc set_clock_uncertainty {} sdc_uncertainty
 interp alias $sdc create_clock {} sdc_clock
 interp alias $sdc set_case_analysis {} sdc_case
-if {$constraints eq ""} {
-    fail "$report names no constraints as read"
+if {$constraints eq "" || $sdc_file eq ""} {
+    fail "$report names no constraints as read, or not the SDC that they were read from"
     finish "loop slack"
 } elseif {[catch {
     set file [open $constraints]
@@ -437,7 +438,7 @@ foreach {level netlist spef origin} $sources {
     puts [format "  %-9s %s" "" $origin]
 }
 puts ""
-puts "The tile's parasitics are read into each instance. The constraints are constraints/dba_top.sdc"
+puts "The tile's parasitics are read into each instance. The constraints are $sdc_file"
 puts "in mode func, as sign-off reads it, and the session wrote them back to"
 puts "$constraints. As read, they derate cell and net delays of clock and data"
 puts "paths by $derate_early early and $derate_late late, and hold [join [lmap {name value} $cases {string cat $name " at " $value}] { and }]."

@@ -13,13 +13,17 @@ CHECK_SIGNOFF = build/signoff
 
 # The top under check: the flow's top of release 1.0 (CHECK_TOP=flow), the routed top of
 # release 1.1 after the tile-count ECO (CHECK_TOP=eco), the top of release 1.2 recovered from
-# it (CHECK_TOP=recovered) or release 1.3's metal-only change of that (CHECK_TOP=metal), each
-# with its own results folder C. The tile is the flow's in all four. Loop slack and the IR sum read each level's sign-off run (tile_CHECK_RUN,
-# top_CHECK_RUN), whose report must carry the level's _CHECK_NAME.
+# it (CHECK_TOP=recovered), release 1.3's metal-only change of that (CHECK_TOP=metal) or the
+# 1.2 GHz grade of release 2.0 (CHECK_TOP=g1200), each with its own results folder C. The
+# tile is the flow's in the first four and the grade's own in the last. Loop slack and the IR
+# sum read each level's sign-off run (tile_CHECK_RUN, top_CHECK_RUN), whose report must carry
+# the level's _CHECK_NAME. Flat timing and loop slack read the top's SDC, top_CHECK_SDC.
 CHECK_TOP ?= flow
 tile_CHECK_DIR = $(CHECK_FLOW)/tile
 tile_CHECK_RUN = $(CHECK_SIGNOFF)/dba_tile
 tile_CHECK_NAME = dba_tile
+top_CHECK_SDC = constraints/dba_top.sdc
+CHECK_PERIOD_NS = 0.889
 ifeq ($(CHECK_TOP),flow)
 top_CHECK_DIR ?= $(CHECK_FLOW)/top
 top_CHECK_RUN ?= $(CHECK_SIGNOFF)/dba_top
@@ -52,8 +56,28 @@ CHECK_TB_CELLS ?= build/eco/tile_count/src/tb/cells
 endif
 C = build/checks/$(CHECK_TOP)
 CHECK_RTL_DIR = $(C)/rtl
+else ifeq ($(CHECK_TOP),g1200)
+tile_CHECK_DIR = build/g1200/tile
+top_CHECK_DIR ?= build/g1200/top
+tile_CHECK_RUN = $(CHECK_SIGNOFF)/dba_tile_1200
+top_CHECK_RUN ?= $(CHECK_SIGNOFF)/dba_top_1200
+tile_CHECK_NAME = dba_tile_1200
+top_CHECK_NAME = dba_top_1200
+CHECK_DESIGN ?= designs/dba_top_1200.json
+CHECK_TB_CELLS ?= build/g1200/src/tb/cells
+top_CHECK_SDC = constraints/dba_top_1200.sdc
+CHECK_PERIOD_NS = 0.833
+# Results of a stage before the final one go to a folder of their own, so that they never stand
+# where the final loop-slack report is taken from.
+C = build/checks/g1200$(if $(filter-out final,$(CHECK_STAGE)),_$(CHECK_STAGE))
+CHECK_RTL_DIR = $(C)/rtl
+# The level settings of the grade's own build. They must override, since the levels' config.mk
+# files are read after this one.
+override tile_SDC = constraints/dba_tile_1200.sdc
+override top_SDC = constraints/dba_top_1200.sdc
+override top_MACRO_LIBS = $(SRAM_LIBS) build/g1200/tile/abstract/dba_tile_ss.lib
 else
-$(error CHECK_TOP is flow, eco, recovered or metal, not $(CHECK_TOP))
+$(error CHECK_TOP is flow, eco, recovered, metal or g1200, not $(CHECK_TOP))
 endif
 
 # Parasitics of the stage: its own SPEF where the flow wrote one, else the checks extract or
@@ -71,6 +95,7 @@ CHECK_NETLISTS = $(C)/tile/netlist.v $(C)/top/netlist.v
 
 .PHONY: own-checks scan-shift scan-shift-tile scan-shift-top reset-known reset-known-rtl reset-known-netlist
 .PHONY: flat-timing loop-slack slvt-share stage-targets ir-sum checks-always own-checks-eco own-checks-recovered own-checks-metal
+.PHONY: own-checks-g1200
 
 checks-always:
 
@@ -120,12 +145,12 @@ reset-known-rtl:
 	done
 	@mkdir -p $(CHECK_RTL_DIR)
 	$(CHECK_SIMULATION) $(CHECK_RTL) $(CHECK_RTL_CELLS) scripts/reset_known_tb.sv \
-	    --top reset_known_tb > $(CHECK_RTL_DIR)/reset_known.log 2>&1; \
+	    --top reset_known_tb +period_ns=$(CHECK_PERIOD_NS) > $(CHECK_RTL_DIR)/reset_known.log 2>&1; \
 	    status=$$?; grep -E '^(checked|load_ready|scan_out|reset|ERROR|[0-9.]+ ns)' $(CHECK_RTL_DIR)/reset_known.log; test $$status -eq 0
 
 reset-known-netlist: $(CHECK_CELLS) $(CHECK_NETLISTS)
 	$(CHECK_SIMULATION) $(CHECK_CELLS) $(CHECK_SRAMS) $(CHECK_NETLISTS) scripts/reset_known_tb.sv \
-	    --top reset_known_tb > $(C)/reset_known.log 2>&1; \
+	    --top reset_known_tb +period_ns=$(CHECK_PERIOD_NS) > $(C)/reset_known.log 2>&1; \
 	    status=$$?; grep -E '^(checked|load_ready|scan_out|reset|ERROR|[0-9.]+ ns)' $(C)/reset_known.log; test $$status -eq 0
 
 reset-known:
@@ -137,12 +162,12 @@ reset-known:
 # flat timing of the top with all eight tiles, each mode at SS and FF
 CHECK_RUNS = func_ss func_ff shift_ss shift_ff
 
-$(C)/flat/%.txt: $(CHECK_NETLISTS) $(tile_CHECK_SPEF) $(top_CHECK_SPEF) scripts/flat_timing.tcl flow/tile/timing.tcl constraints/dba_top.sdc
+$(C)/flat/%.txt: $(CHECK_NETLISTS) $(tile_CHECK_SPEF) $(top_CHECK_SPEF) scripts/flat_timing.tcl flow/tile/timing.tcl $(top_CHECK_SDC)
 	@mkdir -p $(C)/flat
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	CORNER_LIBS="$(if $(filter %_ss,$*),$(SLOW_LIBS),$(FAST_LIBS))" SRAM_LIBS="$(SRAM_LIBS)" SRAM_LEFS="$(SRAM_LEFS)" \
 	TILE_NETLIST=$(C)/tile/netlist.v TOP_NETLIST=$(C)/top/netlist.v TILE_SPEF=$(tile_CHECK_SPEF) TOP_SPEF=$(top_CHECK_SPEF) \
-	SDC=constraints/dba_top.sdc PROPAGATED=$(CHECK_PROPAGATED) REPORT=$(C)/flat/$*.txt \
+	SDC=$(top_CHECK_SDC) PROPAGATED=$(CHECK_PROPAGATED) REPORT=$(C)/flat/$*.txt \
 	    $(CHECK_LAYOUT) scripts/flat_timing.tcl > $(C)/flat/$*.log 2>&1 || (rm -f $@; tail -20 $(C)/flat/$*.log; exit 1)
 
 flat-timing: $(foreach run,$(CHECK_RUNS),$(C)/flat/$(run).txt)
@@ -162,13 +187,13 @@ $(C)/loop/inputs.hash: checks-always $(LOOP_INPUTS)
 	@scripts/stamp $@ $(LOOP_INPUTS) $(call loop_run,tile) $(call loop_run,top) \
 	    $(tile_CHECK_DIR)/$(CHECK_STAGE).def $(top_CHECK_DIR)/$(CHECK_STAGE).def
 
-$(C)/loop/func_ss.txt: $(C)/loop/inputs.hash scripts/flat_timing.tcl scripts/loop_slack.tcl flow/tile/timing.tcl constraints/dba_top.sdc
+$(C)/loop/func_ss.txt: $(C)/loop/inputs.hash scripts/flat_timing.tcl scripts/loop_slack.tcl flow/tile/timing.tcl $(top_CHECK_SDC)
 	MODE=func CORNER=ss CORNER_LIBS="$(SLOW_LIBS)" SRAM_LIBS="$(SRAM_LIBS)" SRAM_LEFS="$(SRAM_LEFS)" \
 	TILE_NETLIST=$(call loop_netlist,tile) TOP_NETLIST=$(call loop_netlist,top) \
 	TILE_SPEF=$(call loop_spef,tile) TOP_SPEF=$(call loop_spef,top) \
 	TILE_RUN=$(call loop_run,tile) TOP_RUN=$(call loop_run,top) \
 	TILE_LAYOUT=$(tile_CHECK_DIR)/$(CHECK_STAGE).def TOP_LAYOUT=$(top_CHECK_DIR)/$(CHECK_STAGE).def LOOP=1 \
-	SDC=constraints/dba_top.sdc PROPAGATED=$(CHECK_PROPAGATED) REPORT=$@ \
+	SDC=$(top_CHECK_SDC) PROPAGATED=$(CHECK_PROPAGATED) REPORT=$@ \
 	    $(CHECK_LAYOUT) scripts/flat_timing.tcl > $(C)/loop/func_ss.log 2>&1 || (rm -f $@; tail -20 $(C)/loop/func_ss.log; exit 1)
 
 # The report exists only after a pass, so that the hand-off can take no failed one. The ECO'd
@@ -182,7 +207,8 @@ loop-slack: $(C)/loop_slack.rpt
 	@cat $<
 
 ifeq ($(CHECK_TOP),flow)
-build/checks/eco/loop_slack.rpt build/checks/recovered/loop_slack.rpt build/checks/metal/loop_slack.rpt: checks-always
+build/checks/eco/loop_slack.rpt build/checks/recovered/loop_slack.rpt build/checks/metal/loop_slack.rpt \
+    build/checks/g1200/loop_slack.rpt: checks-always
 	$(MAKE) --no-print-directory $@ CHECK_TOP=$(notdir $(@D)) CHECK_STAGE=final
 endif
 
@@ -223,8 +249,8 @@ own-checks:
 	done; \
 	exit $$status
 
-# the same checks on the ECO'd tops of releases 1.1, 1.2 and 1.3
-own-checks-eco own-checks-recovered own-checks-metal:
+# the same checks on the ECO'd tops of releases 1.1, 1.2 and 1.3, and on both levels of the grade
+own-checks-eco own-checks-recovered own-checks-metal own-checks-g1200:
 	$(MAKE) --no-print-directory own-checks CHECK_TOP=$(patsubst own-checks-%,%,$@)
 
 .DEFAULT_GOAL := $(checks_default_goal)

@@ -9,7 +9,7 @@ foreach level {dba_top dba_tile} key {TOP TILE} {
 }
 set constraints [file rootname $::env(REPORT)].sdc
 write_sdc $constraints
-puts $report [list constraints $constraints]
+puts $report [list constraints $constraints $::env(SDC)]
 
 file delete $::env(REPORT).loop
 foreach tile $tiles {

@@ -15,7 +15,18 @@ module reset_known_tb;
     wire ring_out_valid;
     wire [16:0] scan_out;
 
-    always #0.4445 clk = ~clk;
+    // clk at the period of the release under check, +period_ns
+    initial begin : clock_core
+        real period_ns;
+        if (!$value$plusargs("period_ns=%f", period_ns)) begin
+            period_ns = 0.889;
+        end
+        forever begin
+            #(period_ns / 2.0);
+            clk = ~clk;
+        end
+    end
+
     always #2 ring_clk = ~ring_clk;
 
     dba_top dut (

@@ -186,6 +186,7 @@ def main():
     parser.add_argument("--document", nargs=2, action="append", default=[], metavar=("ROLE", "PATH"))
     parser.add_argument("--run", action="append", default=[], metavar="LEVEL=NAME",
                         help="sign-off configuration and run of a level, where not of the level's name (an ECO)")
+    parser.add_argument("--grade", help="speed grade of the set, named at the head of the manifest")
     parser.add_argument("files", nargs="+", metavar="NAME=SOURCE")
     arguments = parser.parse_args()
 
@@ -334,6 +335,8 @@ def main():
     now = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
 
     lines = ["dba_top hand-off", ""]
+    if arguments.grade:
+        lines += [f"Speed grade: {arguments.grade}. Its views serve that grade alone.", ""]
     lines.append(f"Written by make handoff (scripts/write_manifest.py) at {now}.")
     if status:
         lines.append(f"Commit {head} (HEAD). The working tree was dirty, with {len(status)} paths changed or new:")

@@ -1,8 +1,8 @@
-# Release 2.0, the 1.2 GHz grade: the sources of release 1.3 with the grade's timing patch,
-# built again by the flow of release 1.x with the grade's constraints and settings
+# Release 2.0, the 1.2 GHz grade: the sources of release 1.3, built again by the flow of
+# release 1.x with the grade's constraints and settings
 
 G = build/g1200
-GRADE_PATCHES = $(METAL_PATCHES) $(wildcard eco/grade_1200/rtl.patch)
+GRADE_PATCHES = $(METAL_PATCHES)
 GRADE_RTL = $(patsubst %,$(G)/src/%,$(RTL))
 
 # the patched sources, in a copy
@@ -27,6 +27,13 @@ GRADE_MAKE = GRADE_SETTINGS=flow/grade/settings.tcl $(MAKE) --no-print-directory
 
 grade-%: $(G)/src/done
 	$(GRADE_MAKE) $*
+
+# The grade's hand-off set, beside release 1.3's, from its own sign-off runs
+.PHONY: grade-handoff
+grade-handoff: $(G)/src/done
+	$(GRADE_MAKE) handoff H=build/handoff-1200 HANDOFF_TOP=$(G)/top HANDOFF_TOP_RUN=dba_top_1200 \
+	    HANDOFF_TILE_RUN=dba_tile_1200 HANDOFF_LOOP=build/checks/g1200/loop_slack.rpt \
+	    HANDOFF_GRADE="1.2 GHz, clk at 833 ps (release 2.0)"
 
 # worst setup path of each class at a stage: make grade-classes CLASS_STAGE=detail_place
 CLASS_STAGE ?= detail_place

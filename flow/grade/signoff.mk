@@ -1,1 +1,32 @@
 # Sign-off, bench and own checks of the 1.2 GHz grade
+
+.PHONY: signoff-tile-1200 signoff-top-1200 grade-bench grade-early grade-release
+
+# whole sign-off runs, tile first, since the top reads the tile's report
+signoff-tile-1200: $(G)/src/done
+	$(GRADE_MAKE) $(G)/tile/final.gds
+	signoff run signoff/dba_tile_1200.toml -j 8
+
+signoff-top-1200: $(G)/src/done $(CHECK_SIGNOFF)/dba_tile_1200/report.json
+	$(GRADE_MAKE) $(G)/top/final.gds
+	signoff run signoff/dba_top_1200.toml -j 8
+
+# the bench of both levels for CI, each in its own folder
+grade-bench: $(G)/src/done
+	status=0; \
+	signoff run signoff/dba_tile_1200.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/bench_tile_1200 || status=1; \
+	signoff run signoff/dba_top_1200.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/bench_top_1200 || status=1; \
+	exit $$status
+
+# early constraint checks on the placed levels
+grade-early: $(G)/src/done
+	$(GRADE_MAKE) $(G)/tile/detail_place.odb $(G)/top/detail_place.odb
+	signoff run signoff/dba_tile_1200.toml --early $(G)/tile/detail_place.def -j 4 --out $(SIGNOFF_OUT)/early_tile_1200
+	signoff run signoff/dba_top_1200.toml --early $(G)/top/detail_place.def -j 4 --out $(SIGNOFF_OUT)/early_top_1200
+
+# release runs after the whole ones, each with its own folder as for releases 1.0 to 1.3
+grade-release:
+	status=0; \
+	signoff run signoff/dba_tile_1200.toml --release -j 8 --out build/signoff-release/dba_tile_1200 || status=1; \
+	signoff run signoff/dba_top_1200.toml --release -j 8 --out build/signoff-release/dba_top_1200 || status=1; \
+	exit $$status

@@ -67,7 +67,7 @@ if {$mode eq "shift"} {
     set_input_delay {*}$outside -max 620 $enable
     set_input_delay {*}$outside -min 0 [concat $beside $settings $reset $enable]
     set_output_delay {*}$outside -max 300 $results
-    set_output_delay {*}$outside -max 570 $chain_out
+    set_output_delay {*}$outside -max 575 $chain_out
     set_output_delay {*}$outside -min 0 [concat $results $chain_out]
 }
 

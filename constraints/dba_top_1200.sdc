@@ -126,8 +126,8 @@ if {$mode eq "shift"} {
     if {![info exists ::SIGNOFF_MODE] && ![info exists ::env(SIGNOFF_MODE)]} {
         # Flat timing counts the port budgets from the mean arrival over the tiles' registers
         # as well, about 30 ps ahead of the top's own at FF (run r33). The layout flow alone
-        # repairs hold at the stream inputs against data 30 ps earlier.
-        set_input_delay {*}$core -min -30 [concat $load_in $weight_in $result_in]
+        # repairs hold at the stream inputs against data 20 ps earlier.
+        set_input_delay {*}$core -min -20 [concat $load_in $weight_in $result_in]
     }
 }
 

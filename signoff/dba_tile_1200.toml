@@ -44,7 +44,7 @@ output_ns = [0.0, 0.30]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.57]
+output_ns = [0.0, 0.575]
 
 [[timing.port]]
 name = ["*"]

@@ -8,8 +8,9 @@ Rows DR-1 to DR-11 were found before design work, from the requirements and the 
 come from a second reading of the plan against the requirements, and rows DF-n from faults that our own work
 found.
 Rows ER-1 to ER-5 are faults found in the plan of the release 1.1 ECO (the tile count), rows RC-1 to RC-4
-faults found in the plan of the release 1.2 ECO (area and power recovery of the top, with spare cells), and
-rows MR-1 to MR-3 faults found in the plan of the release 1.3 metal-only ECO (the clear of the tile count).
+faults found in the plan of the release 1.2 ECO (area and power recovery of the top, with spare cells),
+rows MR-1 to MR-3 faults found in the plan of the release 1.3 metal-only ECO (the clear of the tile count),
+and rows SG-1 to SG-3 faults found in the plan of release 2.0 (the 1.2 GHz speed grade).
 
 .. list-table::
    :header-rows: 1
@@ -276,4 +277,34 @@ rows MR-1 to MR-3 faults found in the plan of the release 1.3 metal-only ECO (th
      - Every core-reset run reads ``TILE_COUNT`` after the replay and before the recovery's clear, and expects
        0.
      - the bench's core-reset runs, and both mutant draws on the 1.3 bench
+   * - SG-1
+     - To shorten the core reset's paths to the stream readies at 833 ps, the plan gave each stream edge a
+       reset of its own. ``rst_n`` reaches the three edges 200 to 350 ps apart, so an independent
+       synchronizer at each edge can assert a cycle before or after the core's reset, and ``wgt_ready`` can
+       take a beat on the edge where the weight parser resets. A copy re-registered from the core's reset
+       asserts a cycle late on every reset, and second stages at each edge fed by one first stage can
+       resolve a metastable sample differently.
+     - high
+     - The single central synchronizer stays. Its second stage is clocked two clock-tree levels early, and
+       its output runs through the test bypass and a buffered trunk to the gates of ``load_ready``,
+       ``wgt_ready`` and ``res_valid``.
+     - the locked bench's reset runs on the grade's RTL; flat timing from the synchronizer to each stream
+       port at SS and FF in the grade's release run
+   * - SG-2
+     - The plan implemented the top again from RTL with release 1.x's floorplan, whose pin placer places
+       the pins from the new netlist and placement. A pin such as ``wgt_ready`` can then move to another
+       track of the north edge or trade places with ``wgt_valid``, and the SoC's routes to release 1.3's LEF
+       no longer reach it.
+     - high
+     - The grade's top reads every signal pin from release 1.3's routed DEF and does not run the pin placer,
+       and both levels keep release 1.x's outline. The top's ``[frozen]`` table keeps ports, pins, pin order
+       and outline against that DEF.
+     - sign-off's frozen check of ``dba_top_1200``
+   * - SG-3
+     - The plan took the 6.7% faster clock for 6.7% less time per layer. A 3 x 3 16-to-16 layer of 9,238
+       cycles takes 8,213 ns at 889 ps and 7,695 ns at 833 ps, which is 6.3% less.
+     - low
+     - The specification states the gain as 6.3% less time at the same cycle count, and the 9,300-cycle
+       target stands.
+     - workload run of the grade's bench (``FIGURE layer_cycles``)
 

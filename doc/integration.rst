@@ -57,8 +57,8 @@ Pins
 The layout tool placed the pins on the die edge, on M6 along the west and east edges and on M7 along the north
 and south edges. Each pin is a 0.032 x 0.069 um shape on a routing track, and neighbours stand at least
 0.128 um apart. The tables give the span of each port group along its edge, which is y on the west and east
-edges and x on the north and south edges. A later layout can move the pins, so the LEF of the release is the
-reference.
+edges and x on the north and south edges, as release 1.0's layout placed them. Releases 1.1 to 1.3 and the
+1.2 GHz grade keep every pin exactly there.
 
 .. list-table:: West edge, M6 (load stream)
    :header-rows: 1
@@ -71,22 +71,22 @@ reference.
    * - ``load_data``, bits 11:0 of each lane
      - in
      - 96
-     - 83.664 to 152.400
+     - 75.472 to 134.736
      - ``clk``
    * - ``load_ready``
      - out
      - 1
-     - 115.024
+     - 116.176
      - ``clk``
    * - ``load_valid``
      - in
      - 1
-     - 115.152
+     - 116.304
      - ``clk``
    * - ``load_last``
      - in
      - 1
-     - 115.536
+     - 116.944
      - ``clk``
    * - ``load_data``, bits 15:12 of each lane
      - in
@@ -108,22 +108,22 @@ left them at the corners. They may be left open.
    * - ``res_data``
      - out
      - 128
-     - 63.184 to 111.056
+     - 71.760 to 113.232
      - ``clk``
    * - ``res_ready``
      - in
      - 1
-     - 112.208
-     - ``clk``
-   * - ``res_valid``
-     - out
-     - 1
-     - 112.336
+     - 115.152
      - ``clk``
    * - ``res_last``
      - out
      - 1
-     - 112.464
+     - 115.792
+     - ``clk``
+   * - ``res_valid``
+     - out
+     - 1
+     - 115.920
      - ``clk``
 
 .. list-table:: North edge, M7 (weight stream)
@@ -134,13 +134,13 @@ left them at the corners. They may be left open.
      - Count
      - Span (um)
      - Clock
-   * - ``wgt_valid``
-     - in
-     - 1
-     - 197.456
-     - ``clk``
    * - ``wgt_ready``
      - out
+     - 1
+     - 196.176
+     - ``clk``
+   * - ``wgt_valid``
+     - in
      - 1
      - 197.584
      - ``clk``
@@ -176,22 +176,17 @@ left them at the corners. They may be left open.
    * - ``scan_en``
      - in
      - 1
-     - 161.232
+     - 161.104
      - ``clk`` and ``ring_clk``
    * - ``clk``
      - in
      - 1
-     - 167.120
+     - 167.248
      -
    * - ``ring_in_valid``, ``ring_in_data``
      - in
      - 9
-     - 174.160 to 175.184
-     - ``ring_clk``
-   * - ``scan_out[16]``
-     - out
-     - 1
-     - 175.312
+     - 174.288 to 175.312
      - ``ring_clk``
    * - ``ring_out_valid``
      - out
@@ -203,6 +198,11 @@ left them at the corners. They may be left open.
      - 1
      - 175.568
      -
+   * - ``scan_out[16]``
+     - out
+     - 1
+     - 176.336
+     - ``ring_clk``
    * - ``ring_rst_n``
      - in
      - 1
@@ -211,17 +211,17 @@ left them at the corners. They may be left open.
    * - ``test_mode``
      - in
      - 1
-     - 177.232
+     - 177.360
      - static
    * - ``ring_out_data``
      - out
      - 8
-     - 177.360 to 178.384
+     - 177.488 to 178.384
      - ``ring_clk``
    * - ``rst_n``
      - in
      - 1
-     - 178.256, among ``ring_out_data``
+     - 178.512, beside ``ring_out_data``
      - asynchronous
    * - ``scan_in[16]``
      - in
@@ -722,6 +722,80 @@ free, so the chains keep the lengths of the release 1.2 table above. Its new wir
 ``dba_top_spares.txt`` of release 1.3 adds a field to each line, ``used`` followed by the function that the
 cell now serves, or ``free``. Every tie cell is marked used, because it still ties the free inputs of its
 cluster. The 376 free cells other than ties are spread over all 40 clusters, and 35 clusters are still whole.
+
+Release 2.0, the 1.2 GHz grade
+==============================
+
+Release 2.0 is the block for the ISP's faster bin, with ``clk`` at 1.2 GHz (833 ps). It drops into release
+1.3's slot: the outline, the keep-out and every signal pin are those of release 1.3's LEF, on the same layer
+and at the same place, and the function, ports, registers, ``ring_clk`` at 250 MHz and scan shift at 100 MHz
+are release 1.3's too. Release 1.3 stays the 1.125 GHz part, and the SoC takes one grade or the other.
+
+Both levels were laid out again from release 1.3's RTL at 833 ps, so the grade is a new layout in the old
+slot. Its top takes its pins from release 1.3's routed DEF instead of placing them, and its sign-off
+compares ports, pins, pin order and outline against that DEF. The power grid comes from release 1.x's
+scripts in the same outline, so the M9 straps and the bump pattern are those of the Power section.
+
+Views of the grade
+------------------
+
+The grade's views are a hand-off set of their own, in ``build/handoff-1200`` beside release 1.3's
+``build/handoff``. It holds the same views as the table in Views: the GDS, the LEF, Liberty at SS, TT and
+FF, the netlist and SPEF, the SDC as written and as applied to each mode and corner, the loop-slack report
+and a manifest, which names the grade at its head. The LEF has release 1.3's outline and pins.
+
+The two sets must not be mixed. The grade's Liberty views are written under its own constraints, with
+``clk`` at 833 ps and the grade's clock tree, so they do not describe a release 1.3 layout, and release
+1.3's views do not describe the grade.
+
+The grade was laid out by the flow of release 1.0, not by the ECOs, so it has no spare cells and no
+``dba_top_spares.txt``, and a logic fix to the grade needs new base layers. Its scan chains are stitched by
+location as in release 1.0, so their lengths and polarities are those that the grade's own scan shift check
+reports, not those of the tables above.
+
+Timing of the grade
+-------------------
+
+Only the budgets that are a share of the core period change. The stream and ring budgets stay in ps,
+because the delays at the other end of each port do not shrink with the block's clock.
+
+.. list-table:: Func mode budgets that change in release 2.0 (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Release 1.3
+     - Release 2.0
+   * - ``scan_in[15:0]``, ``scan_en``, ``scan_out[15:0]``
+     - ``clk``
+     - 444.5
+     - 416.5
+   * - ``rst_n``
+     - ``clk``
+     - 444.5 from the clock edge, 889 to the synchronizer
+     - 416.5 from the clock edge, 833 to the synchronizer
+
+Every minimum is still 0, and the drive, load and on-chip variation that the block was timed with are
+unchanged. The mean clock arrivals in Clocks and resets are release 1.x's. The grade has a clock tree of its
+own, and its Liberty views give its own insertion. A capture cycle in test uses the func paths, which the
+grade's sign-off times at 833 ps.
+
+The grade's top SDC as written has one branch that only the layout flow reads, in which hold at the load,
+weight and result inputs is repaired against data 20 ps earlier than the budgets allow. Sign-off and the
+constraints as applied leave it out, so the budgets that the SoC sees are those above and in Port budgets.
+
+Firmware and figures
+--------------------
+
+Firmware of release 1.3 needs no change. A layer takes the same number of cycles, so a 3 x 3 16-to-16 layer
+takes 7,695 ns instead of 8,213 ns, which is 6.3% less time for the 6.7% faster clock. The read bounds of the
+Release 1.3 section are counted in ``ring_clk`` cycles. They were simulated with ``clk`` at 889 ps and have
+not been simulated again at 833 ps.
+
+The grade's power and IR drop come from its own sign-off run, with each 256x128 SRAM priced at 6.41 mW and
+the 256x64 at 3.74 mW. For those figures against release 1.3's (144.58 mW, and 1.80% and 1.74% of static
+drop with the tile added), see the README's targets table. The figures of the Power section do not apply to
+the grade.
 
 What the figures rest on
 ========================

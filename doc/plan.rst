@@ -2,7 +2,8 @@
 Cozumel-DBA specification
 =========================
 
-Cozumel-DBA is the deblur accelerator of the camera ISP, built as an ASAP7 hard macro that runs at 1.125 GHz.
+Cozumel-DBA is the deblur accelerator of the camera ISP, built as an ASAP7 hard macro in two speed grades,
+1.125 GHz (releases 1.0 to 1.3) and 1.2 GHz (release 2.0).
 It deblurs a 32 x 16 pixel tile of one channel (halo included) by an unrolled, fixed-point deconvolution.
 Each iteration is a data step, which convolves the estimate with the frame's blur kernel and its flipped copy
 against the blurred observation, followed by a small denoising network.
@@ -1093,3 +1094,190 @@ Its goals are no cell added, removed, resized or moved, and at most the trial's 
    * - Power of the workload at TT, IR drop
      - 144.58 mW, 1.80% and 1.74%
      - reported against release 1.2
+
+Release 2.0
+===========
+
+Release 2.0 is the 1.2 GHz speed grade, for the ISP's faster bin.
+Both levels are implemented again from RTL with a core clock of 833 ps, in the outline of release 1.x (top
+303.156 x 216.540 um, tile 68.526 x 49.140 um), and every pin of the top stays exactly where the LEF of
+release 1.3 has it, because the SoC routes to that LEF.
+The function, the ports and the registers are those of release 1.3.
+Release 1.3 remains the 1.125 GHz product and is still built from the head of the project.
+
+Targets
+-------
+
+``clk`` has a period of 833 ps at SS (0.63 V, 100 C), with 5% on-chip variation, 25 ps of setup uncertainty
+and 8 ps of hold uncertainty, and hold must be met at FF.
+Every other target is release 1.3's:
+
+* the function at every port and register
+* ``ring_clk`` at 250 MHz and scan shift at 100 MHz
+* the stream and ring budgets in ps (load 355, weights 480, results 400, ring 2.0 ns), because the delays in
+  our neighbours do not shrink with our clock
+* the keep-out, the pin edges and the routing layers
+* at most 25% SLVT cells in each tile and overall
+* a static IR drop of at most 3%, shared as 2.5% for the top and 0.5% in a tile
+* at least 40 ps of setup slack at SS on the accumulate loop in every tile instance, with no exception,
+  since the aging margin is absolute and does not scale with the period
+* at most 9 cycles from a feature-bank read to the accumulator
+* at most 9,300 cycles for a 3 x 3 16-to-16 layer
+
+The SRAMs' power is scaled with the clock, from 6.0 and 3.5 mW at 889 ps to 6.41 mW for each 256x128 and
+3.74 mW for the 256x64.
+
+Budgets at 833 ps
+-----------------
+
+A budget that is a share of the period follows the clock. A budget that stands for a wire, a buffer tree or
+a neighbour's delay stays in ps.
+
+.. list-table:: Budgets of the grade (ps)
+   :header-rows: 1
+
+   * - Budget
+     - At 889 ps
+     - At 833 ps
+     - Basis
+   * - Reset, test and scan ports of the top (``clk``)
+     - 444.5
+     - 416.5
+     - half a period
+   * - ``rst_n`` pin to the synchronizer (``set_max_delay``)
+     - 889
+     - 833
+     - one period
+   * - Ring crossing, each way (``set_max_delay``)
+     - 889
+     - 833
+     - one core period
+   * - Tile operands, weights, residuals and scan inputs
+     - 150
+     - 150
+     - a channel register's clock to QN (about 60 ps at SS), a short wire and a buffer, and 50 ps of skew
+       between the top's tree and the tile's
+   * - Tile settings (``cfg_*``)
+     - 300
+     - 300
+     - up to about 200 um of repeated wire from the sequencer
+   * - Tile ``rst_n``
+     - 350
+     - 350
+     - the buffered trunk from the top's synchronizer
+   * - Tile results (``out_*``)
+     - 300
+     - 300
+     - up to about 200 um of wire to the collector
+   * - Tile ``scan_en``
+     - 650
+     - 620
+     - half a period at the top's port and about 200 ps of the top's buffer tree
+   * - Tile ``scan_out``
+     - 600
+     - 575
+     - release 1.x's budget less the 28 ps by which the top's half period shrank (572, rounded up to 575)
+
+For example, the tile's scan enable gets 416.5 + 200 = 616.5 ps, rounded up to 620 ps.
+The sign-off budgets of ``dba_tile_1200`` are those of the table.
+
+The accumulate loop has 833 - 25 - 40 = 768 ps at SS for the clock to Q, the 24-bit add, the overflow select
+and the setup of the accumulator, 56 ps less than at 889 ps.
+The SRAMs still have typical views only, so their delays take 10% both ways and their setup and hold checks
+20% more, as in release 1.x.
+
+Reset to the stream ports
+-------------------------
+
+The core reset gates ``load_ready``, ``wgt_ready`` and ``res_valid`` on the edge where it asserts, and its
+paths run from the synchronizer at the south edge to three edges of the die.
+The single central synchronizer stays.
+A copy at each edge would assert on a different edge from the core's reset, or a cycle late (SG-1 in
+:doc:`design_review`).
+Instead the synchronizer's second stage is clocked two clock-tree levels early, and its output runs through
+the test bypass and a buffered trunk to the gates of the three ports.
+The early branch is set in the grade's clock-tree settings (``early_clock_registers``) and listed under
+``[[timing.offset]]`` in the top's sign-off configuration.
+
+The reason is the mean clock arrival that the port budgets count from.
+Flat timing takes that mean over the tiles' registers too, and the top's tree balances its own registers
+against the tiles' insertion delay, so the top's registers are clocked late against it.
+In the trial (run r33) the second stage was clocked at 402 ps against a flat mean of 332 ps, and the path to
+``wgt_ready`` missed by 1.7 ps at SS.
+
+The same mean costs hold margin at the stream inputs, because at FF it lies about 30 ps ahead of the mean
+over the top's own registers.
+The layout flow alone therefore repairs hold at the load, weight and result inputs against data 20 ps earlier,
+which with the flow's 15 ps hold margin covers those 30 ps, in a branch of the grade's top SDC that sign-off
+does not read, and sign-off times the budgets unchanged.
+At 30 ps the repair put three hold buffers on ``wgt_valid``'s path and left the top 2.8 ps of setup.
+A global hold margin of 30 ps would also fix these ends, but with thousands more hold buffers over the
+whole top.
+
+Pins and outline
+----------------
+
+The floorplan of each level takes its die size from the grade's settings, so both levels keep release 1.x's
+outline whatever their cell area.
+The top does not run the pin placer. It reads every signal pin, with its layer and box, from
+``flow/grade/top_pins.txt``, which ``scripts/pins_from_def.py`` writes from release 1.3's routed DEF, and the
+floorplan stops if a port has no pin there.
+The ``[frozen]`` table of ``dba_top_1200`` keeps ports, pins, pin order and outline against the same DEF
+(SG-2).
+
+Layer time
+----------
+
+A 3 x 3 16-to-16 layer still takes 9,238 cycles, which is 8,213 ns at 889 ps and 7,695 ns at 833 ps.
+The grade thus takes 6.3% less time for a 6.7% faster clock (SG-3).
+The target counts cycles, so it is met exactly as in release 1.3.
+
+Trial and RTL
+-------------
+
+Before changing anything, run r33 built release 1.3's RTL, with both ECO patches, at 833 ps with the flow of
+release 1.x and read the worst path of each class.
+A first placement may miss by 5% of the period (41.7 ps), and neither level missed at all.
+
+.. list-table:: Trial of the grade, run r33
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - Worst setup at SS, placed with ideal clocks, tile and top
+     - +35.6 and +30.2 ps
+   * - Tile, routed, setup at SS and hold at FF (sign-off's timing)
+     - +33.4 and +10.8 ps
+   * - Top, routed, setup at SS and hold at FF (sign-off's timing)
+     - +45.0 and +7.0 ps
+   * - Loop slack, each of the eight tile instances (flat, the layout's extraction)
+     - +93.7 ps
+   * - Flat setup at SS and hold at FF (the layout's extraction)
+     - -1.7 and -4.8 ps, and +6.8 and +5.1 ps with both fixes above
+
+The flat setup miss was the reset to ``wgt_ready`` and the hold miss the load inputs into ``u_load_rx``.
+Both fixes are made in the flow.
+
+The trial called for no change to the RTL.
+Every path class of both levels kept positive slack at 833 ps, and the loop kept +93.7 ps against its 40 ps
+bar, so the grade's RTL is release 1.3's, which is the frozen RTL with the two ECO patches.
+The candidates that were held ready for the grade (a parallel-prefix adder in the loop, a wire stage in one
+of the pipeline's three spare cycles, a deeper skid) were not needed and were not made.
+No timing patch exists.
+
+Building the grade
+------------------
+
+The grade is built in ``build/g1200``.
+``make grade-src`` copies the sources there and applies the RTL and bench patches of releases 1.1 and 1.3,
+and every flow target of release 1.x runs on that copy as ``grade-<target>`` (``make grade-tile``,
+``grade-top``, ``grade-gds`` and so on).
+The flow reads the grade's constraints (``constraints/dba_tile_1200.sdc`` and ``dba_top_1200.sdc``) and its
+settings in ``flow/grade/settings.tcl``, which go over release 1.x's stage by stage.
+Release 1.x's scripts leave those settings unset.
+
+The sign-off configurations are ``dba_tile_1200`` and ``dba_top_1200``, each including its own locked limits.
+The modules stay ``dba_tile`` and ``dba_top``, the clocks ``clk`` and ``ring_clk`` and the modes ``func`` and
+``shift``, and every port keeps its name of release 1.3.
+``make own-checks-g1200`` runs the own checks on the grade's top, flat timing and the loop slack included.
+The grade's hand-off set is kept apart from release 1.3's (:doc:`integration`, section Release 2.0).

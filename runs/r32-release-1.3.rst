@@ -145,3 +145,11 @@ After it, ``.ci/run`` passed on a clean clone of the release commit (``b9f47f8``
 specification lock beside the clone, in 1,049 s (the lock check of every configuration not applicable). A first
 try of that run under ``env -i`` failed in synthesis, since it cleared ``FLOW_HOME`` and the platform's Liberty
 path became ``/platforms/...``; the project takes the flow's location from that variable, as the README says.
+
+Correction
+==========
+
+The list above says that two of the seed-7 survivors were shown unobservable by property proofs of the module
+run outside the repository. Those proofs are not in the repository, no make target runs them and no record
+holds their results, so they are withdrawn as evidence: all five survivors rest on reasoning (the release 2.0
+work, run r35).

@@ -19,18 +19,18 @@ dba_tile_1200,bench_cycles,12993
 dba_tile_1200,bench_lanes,16
 dba_tile_1200,bench_workload_end_ns,10830
 dba_tile_1200,bench_workload_start_ns,7
-dba_tile_1200,cell_area_um2,1975.04
+dba_tile_1200,cell_area_um2,1964.31
 dba_tile_1200,core_area_um2,3117.87
 dba_tile_1200,die_area_um2,3367.37
 dba_tile_1200,excepted_endpoints,0
 dba_tile_1200,exceptions,2
-dba_tile_1200,hold_slack_ns,0.010821
+dba_tile_1200,hold_slack_ns,0.009507
 dba_tile_1200,period_ns,0.833
-dba_tile_1200,power_mw,5.08841
-dba_tile_1200,setup_slack_ns,0.033377
+dba_tile_1200,power_mw,5.04573
+dba_tile_1200,setup_slack_ns,0.035132
 dba_tile_1200,synth_cells,12694
 dba_tile_1200,timed_endpoints,6814
-dba_tile_1200,wire_length_um,56655.3
+dba_tile_1200,wire_length_um,55433.7
 dba_top,bench_cycles,46779
 dba_top,bench_lanes,16
 dba_top,bench_layer_cycles,9238
@@ -50,6 +50,25 @@ dba_top,setup_slack_ns,0.024128
 dba_top,synth_cells,14680
 dba_top,timed_endpoints,29827
 dba_top,wire_length_um,397396
+dba_top_1200,bench_cycles,46779
+dba_top_1200,bench_lanes,16
+dba_top_1200,bench_layer_cycles,9238
+dba_top_1200,bench_workload_end_ns,39623
+dba_top_1200,bench_workload_start_ns,656
+dba_top_1200,cell_area_um2,4369.8
+dba_top_1200,core_area_um2,63419
+dba_top_1200,die_area_um2,65645.4
+dba_top_1200,excepted_endpoints,92
+dba_top_1200,exceptions,12
+dba_top_1200,hold_slack_ns,0.011044
+dba_top_1200,layer_cycles_at_16_lanes,9238
+dba_top_1200,max_delays_ns,4.833
+dba_top_1200,period_ns,0.833
+dba_top_1200,power_mw,154.889
+dba_top_1200,setup_slack_ns,0.026093
+dba_top_1200,synth_cells,14775
+dba_top_1200,timed_endpoints,29934
+dba_top_1200,wire_length_um,391900
 dba_top_eco,bench_cycles,46779
 dba_top_eco,bench_lanes,16
 dba_top_eco,bench_layer_cycles,9238

@@ -15,7 +15,8 @@ LIST = "releases/inputs_1.x.sha256"
 
 # Folders that the flow reads whole, by wildcard, so that a new file in them is a change too
 FOLDERS = ["rtl/", "tb/", "tests/", "model/", "eco/tile_count/", "eco/count_clear/", "flow/", "tools/"]
-OUTSIDE = ["flow/grade/"]
+# The grade's own files, and the tools' notes, which no build reads
+OUTSIDE = ["flow/grade/", "tools/README.rst"]
 
 # Files named one by one
 FILES = {

@@ -62,3 +62,5 @@ r33,2c66648,dba_tile,signoff_timing,33.4,,10.8,,,,,grade trial routed; signoff -
 r33,2c66648,dba_top,signoff_timing,45.0,,7.0,,,,,grade trial routed; signoff --only timing passes; flat -1.7 setup and -4.8 hold on the layout's extraction
 r35,5e670b3,dba_tile_1200,signoff,35.1,,9.5,0,0,1964.3,13775,grade working build; whole run SIGNOFF PASS (27 checks); mutants 27 of 30 and 17 of 20
 r35,5e670b3,dba_top_1200,signoff,26.1,,11.0,0,0,4369.8,31026,grade working build; whole run SIGNOFF OPEN (26 pass); the locked bench's tile_count run fails its sweep at 833 ps; own checks pass; loop +58.4
+r36,a0d58df,dba_tile_1200,signoff,35.1,,9.5,0,0,1964.3,13775,release 2.0 from a clean checkout; whole run and --release SIGNOFF PASS (28 checks)
+r36,a0d58df,dba_top_1200,signoff,26.1,,11.0,0,0,4369.8,31026,release 2.0; whole run SIGNOFF OPEN, --release FAIL on the locked bench's tile_count run at 833 ps; own checks pass; grade not signed off

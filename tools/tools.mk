@@ -13,3 +13,4 @@ LAYOUT = LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -threads $(THREADS) -exit -no_init
 EQUIVALENCE = tools/eqcheck.sh
 
 SIMULATION = poppy sim
+TOP_BENCH_SIMULATION = poppy sim --threads 1 --build-threads 1 --timescale 1ns/1ps --top dba_top_tb -f

@@ -12,6 +12,7 @@ Release 1.2 changes no function.
 Release 1.3 lets ``clear_status`` clear the tile count and takes a ``COMMAND`` written during a core reset when
 the reset ends; the places that this changes name release 1.3, and what they name release 1.1 for holds in
 releases 1.1 and 1.2.
+Releases 2.0 and 2.1, the 1.2 GHz grade, have the function of release 1.3.
 The ports of both levels are the same in every release.
 
 Top-level ports
@@ -377,6 +378,28 @@ In release 1.1 the same transfer carries the tile count.
 and returns the sequencer and both parsers to a record boundary, as a core reset would but keeping the
 configuration and the status.
 A ``restart`` drops ``res_valid`` even in mid-result, so the ISP stops its result receiver first.
+
+Command timing
+--------------
+
+Every ``COMMAND`` crosses to the core by the same transfer as ``CTRL``, whatever its bits.
+The ``clk`` edge where a command reaches the core therefore depends only on the phase to ``clk`` of the
+``ring_clk`` edge that samples the frame's data byte.
+Commands written alone whose data bytes are sampled at the same phase reach the core the same number of
+``clk`` edges after that sampling edge, so a ``restart`` and a ``clear_status`` written alone at one phase reach
+the core on the same edge.
+How many edges that is depends on the phase and on the ratio of the clocks, and is not specified.
+
+A ``restart`` that finds ``res_valid`` high drops it on the second ``clk`` edge after the edge where the command
+reaches the core.
+For example, take a last result beat held by ``res_ready`` low, and a ``restart`` written at some phase that
+drops it on edge ``D``.
+A ``clear_status`` written at the same phase clears the count on edge ``D - 2``, so a last beat that moves on
+edge ``D - 3`` is counted on the clear's own edge and leaves 1, one that moves on ``D - 4`` leaves 0, and one
+that moves on ``D - 2`` or later counts to 1 after the clear.
+
+Both facts describe the RTL of release 1.3 as released.
+Release 2.1 states them and changes no RTL and no outcome.
 
 Tile count
 ----------

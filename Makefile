@@ -40,7 +40,9 @@ endef
 $(eval $(call synth_rules,tile))
 $(eval $(call synth_rules,top))
 
-# layout stages: each reads the previous database and writes its own
+# layout stages: each reads the previous database and writes its own. A level may add stages of
+# its own ($(level)_stages) with their scripts and extra inputs ($(level)_script_STAGE,
+# $(level)_inputs_STAGE), and may give any stage another previous one ($(level)_previous_STAGE).
 STAGES = floorplan scan_swap global_place scan_stitch detail_place cts global_route detail_route final
 previous_scan_swap = floorplan
 previous_global_place = scan_swap
@@ -50,21 +52,24 @@ previous_cts = detail_place
 previous_global_route = cts
 previous_detail_route = global_route
 previous_final = detail_route
+stage_previous = $(or $($(1)_previous_$(2)),$(previous_$(2)))
+stage_script = $(or $($(1)_script_$(2)),flow/$(2).tcl)
 
 define stage_rules
-$(B)/$(1)/$(2).hash: FORCE $(if $(filter floorplan,$(2)),$(B)/$(1)/synth/synth.v $($(1)_MACRO_LEFS),$(B)/$(1)/$(previous_$(2)).odb)
-	@$(STAMP) $$@ $(if $(filter floorplan,$(2)),$(B)/$(1)/synth/synth.v flow/$(1)/floorplan.tcl flow/plan.tcl $($(1)_MACRO_LEFS) $($(1)_MACRO_LIBS),$(B)/$(1)/$(previous_$(2)).odb flow/$(2).tcl) \
-	    flow/open.tcl $(LAYOUT_HOOKS) flow/$(1)/layers.tcl $(wildcard flow/$(1)/$(2).tcl) $($(1)_SDC) $($(1)_MACRO_LIBS) $($(1)_MACRO_LIBS_FAST) $(GRADE_SETTINGS) $(GRADE_PINS)
+$(B)/$(1)/$(2).hash: FORCE $(if $(filter floorplan,$(2)),$(B)/$(1)/synth/synth.v $($(1)_MACRO_LEFS),$(B)/$(1)/$(call stage_previous,$(1),$(2)).odb)
+	@$(STAMP) $$@ $(if $(filter floorplan,$(2)),$(B)/$(1)/synth/synth.v flow/$(1)/floorplan.tcl flow/plan.tcl $($(1)_MACRO_LEFS) $($(1)_MACRO_LIBS),$(B)/$(1)/$(call stage_previous,$(1),$(2)).odb $(call stage_script,$(1),$(2))) \
+	    flow/open.tcl $(LAYOUT_HOOKS) flow/$(1)/layers.tcl $(wildcard flow/$(1)/$(2).tcl) $($(1)_SDC) $($(1)_MACRO_LIBS) $($(1)_MACRO_LIBS_FAST) $(GRADE_SETTINGS) $(GRADE_PINS) \
+	    $($(1)_inputs_$(2))
 
 $(B)/$(1)/$(2).odb: $(B)/$(1)/$(2).hash
 	@mkdir -p $(B)/$(1)/logs
 	LEVEL=$($(1)_TOP) LEVEL_DIR=flow/$(1) STAGE=$(2) STAGE_DIR=$(B)/$(1) SDC=$($(1)_SDC) NETLIST=$(B)/$(1)/synth/synth.v \
 	MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS)" MACRO_LIBS_FAST="$($(1)_MACRO_LIBS_FAST)" \
-	$(if $(filter floorplan,$(2)),,STAGE_IN=$(B)/$(1)/$(previous_$(2)).odb) \
-	    $(LAYOUT) $(if $(filter floorplan,$(2)),flow/$(1)/floorplan.tcl,flow/$(2).tcl) \
+	$(if $(filter floorplan,$(2)),,STAGE_IN=$(B)/$(1)/$(call stage_previous,$(1),$(2)).odb) \
+	    $(LAYOUT) $(if $(filter floorplan,$(2)),flow/$(1)/floorplan.tcl,$(call stage_script,$(1),$(2))) \
 	    > $(B)/$(1)/logs/$(2).log 2>&1 || (tail -30 $(B)/$(1)/logs/$(2).log; exit 1)
 endef
-$(foreach level,tile top,$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+$(foreach level,tile top,$(foreach stage,$(STAGES) $($(level)_stages),$(eval $(call stage_rules,$(level),$(stage)))))
 
 # placed timing at the slow corner
 define timing_rules
@@ -358,6 +363,8 @@ ci:
 	$(MAKE) metal-cases || status=1; \
 	$(MAKE) release-inputs || status=1; \
 	$(MAKE) grade-bench || status=1; \
+	$(MAKE) clear-sweep || status=1; \
+	$(MAKE) grade-ring-bound || status=1; \
 	$(MAKE) grade-check-design-tile || status=1; \
 	$(MAKE) grade-equivalence || status=1; \
 	$(MAKE) grade-tile grade-top || status=1; \

@@ -76,6 +76,8 @@ CHECK_RTL_DIR = $(C)/rtl
 override tile_SDC = constraints/dba_tile_1200.sdc
 override top_SDC = constraints/dba_top_1200.sdc
 override top_MACRO_LIBS = $(SRAM_LIBS) build/g1200/tile/abstract/dba_tile_ss.lib
+# The grade's top alone carries spare cells from the flow.
+CHECK_EXTRA = spare-cells
 else
 $(error CHECK_TOP is flow, eco, recovered, metal or g1200, not $(CHECK_TOP))
 endif
@@ -95,7 +97,7 @@ CHECK_NETLISTS = $(C)/tile/netlist.v $(C)/top/netlist.v
 
 .PHONY: own-checks scan-shift scan-shift-tile scan-shift-top reset-known reset-known-rtl reset-known-netlist
 .PHONY: flat-timing loop-slack slvt-share stage-targets ir-sum checks-always own-checks-eco own-checks-recovered own-checks-metal
-.PHONY: own-checks-g1200
+.PHONY: own-checks-g1200 spare-cells
 
 checks-always:
 
@@ -240,10 +242,15 @@ ir-sum:
 	tclsh scripts/check_ir_sum.tcl $(tile_CHECK_NAME) $(tile_CHECK_RUN)/report.json $(tile_CHECK_DIR)/final.def \
 	    $(top_CHECK_NAME) $(top_CHECK_RUN)/report.json $(top_CHECK_DIR)/final.def
 
+# the grade's spare clusters: masters, tie-offs, clock and scan chain
+spare-cells:
+	python3 scripts/check_spares.py --def $(top_CHECK_DIR)/$(CHECK_STAGE).def \
+	    --lef $(CELL_LEFS) $(SRAM_LEFS) $(tile_CHECK_DIR)/abstract/dba_tile.lef
+
 # Every check runs, so that one miss does not hide the others.
 own-checks:
 	status=0; \
-	for check in scan-shift reset-known flat-timing loop-slack slvt-share stage-targets ir-sum; do \
+	for check in scan-shift reset-known flat-timing loop-slack slvt-share stage-targets ir-sum $(CHECK_EXTRA); do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check || { status=1; echo "== $$check: FAIL"; }; \
 	done; \

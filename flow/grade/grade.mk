@@ -51,7 +51,7 @@ grade-handoff: $(G)/src/done
 	$(GRADE_MAKE) $(G)/top/spares.txt
 	$(GRADE_MAKE) handoff H=build/handoff-1200 HANDOFF_TOP=$(G)/top HANDOFF_TOP_RUN=dba_top_1200 \
 	    HANDOFF_TILE_RUN=dba_tile_1200 HANDOFF_LOOP=build/checks/g1200/loop_slack.rpt \
-	    HANDOFF_EXTRA=dba_top_spares.txt=$(G)/top/spares.txt HANDOFF_GRADE="1.2 GHz, clk at 833 ps (release 2.0)"
+	    HANDOFF_EXTRA=dba_top_spares.txt=$(G)/top/spares.txt HANDOFF_GRADE="1.2 GHz, clk at 833 ps (release 2.1)"
 
 # worst setup path of each class at a stage: make grade-classes CLASS_STAGE=detail_place
 CLASS_STAGE ?= detail_place

@@ -62,13 +62,14 @@ for {set round 0} {$round < 10} {incr round} {
     set centres $moved
 }
 
-# stitched registers of clk, for the spare flops' clock, scan enable and chain
+# stitched registers of clk, for the spare flops' scan enable and chain
 set clk_flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]] && [clock_root $inst] eq "clk"} {
         lappend clk_flops $inst
     }
 }
+set clk_net [$block findNet clk]
 
 # Every cell of a cluster starts on its centre, and detailed placement spreads them to legal
 # sites beside it.
@@ -95,8 +96,10 @@ foreach centre $centres {
         $inst setPlacementStatus PLACED
     }
 
-    # The flop takes the clock and scan enable of the nearest register of clk and joins its
-    # chain just ahead of it, so that no chain changes its ends.
+    # The flop takes the scan enable of the nearest register of clk and joins its chain just
+    # ahead of it, so that no chain changes its ends. Its clock is clk itself, not a gated
+    # branch: behind a closed gate it would keep its state, and the equivalence check could not
+    # prove it constant (run r38).
     set flop [$block findInst spare_${cluster}_flop]
     [$flop findITerm D] connect $low
     lassign $centre x y
@@ -109,9 +112,8 @@ foreach centre $centres {
             set neighbour_distance $distance
         }
     }
-    foreach pin {CLK SE} {
-        [$flop findITerm $pin] connect [[$neighbour findITerm $pin] getNet]
-    }
+    [$flop findITerm CLK] connect $clk_net
+    [$flop findITerm SE] connect [[$neighbour findITerm SE] getNet]
     set scan_in [$neighbour findITerm SI]
     set previous [$scan_in getNet]
     set scan [odb::dbNet_create $block spare_${cluster}_scan]
@@ -119,7 +121,8 @@ foreach centre $centres {
     $scan_in connect $scan
     [$flop findITerm QN] connect $scan
     [$flop findITerm SI] connect $previous
-    puts "spare flop spare_${cluster}_flop on [[[$flop findITerm CLK] getNet] getName] ahead of [$neighbour getName]"
+    puts [format "spare flop spare_%d_flop on %s ahead of %s, %.1f um from its centre" $cluster \
+        [[[$flop findITerm CLK] getNet] getName] [$neighbour getName] [ord::dbu_to_microns $neighbour_distance]]
     incr cluster
 }
 global_connect

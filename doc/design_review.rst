@@ -10,7 +10,8 @@ found.
 Rows ER-1 to ER-5 are faults found in the plan of the release 1.1 ECO (the tile count), rows RC-1 to RC-4
 faults found in the plan of the release 1.2 ECO (area and power recovery of the top, with spare cells),
 rows MR-1 to MR-3 faults found in the plan of the release 1.3 metal-only ECO (the clear of the tile count),
-and rows SG-1 to SG-3 faults found in the plan of release 2.0 (the 1.2 GHz speed grade).
+rows SG-1 to SG-3 faults found in the plan of release 2.0 (the 1.2 GHz speed grade), and rows CS-1 to CS-4
+faults found in the plan of release 2.1 (the grade's clear sweep and spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -307,4 +308,43 @@ and rows SG-1 to SG-3 faults found in the plan of release 2.0 (the 1.2 GHz speed
      - The specification states the gain as 6.3% less time at the same cycle count, and the 9,300-cycle
        target stands.
      - workload run of the grade's bench (``FIGURE layer_cycles``)
-
+   * - CS-1
+     - The patched sweep checks where the count steps, counted from a ``restart``'s drop of a held last beat.
+       Counting ``clk`` edges from the first one after the request rises, the count clears on the fourth and
+       ``res_valid`` falls on the sixth, so the counting edge lies two edges before the drop and the beat that
+       it counts moves three edges before it. The interface stated neither the drop edge nor that a
+       ``restart`` and a ``clear_status`` reach the core on the same edge, so the expected place could only be
+       read from the RTL.
+     - medium
+     - The interface states both facts of release 1.3's RTL (section Command timing), and the bench takes the
+       expected place from that text (``RESTART_DROP_EDGES``). The patched sweep also runs on release 1.3's
+       RTL at 889 ps.
+     - run r37: the patched ``tile_count`` run at 833 and 889 ps, and the clear patches moved one edge early
+       and one edge late (``make clear-sweep``)
+   * - CS-2
+     - A phase computed from the period can be missing: at 800 ps every ring edge lies 157 ps after a ``clk``
+       rise, and at 950 ps only 19 phases occur, so a phase such as T/2 never comes and the run stops at its
+       watchdog. At 842 ps the decision phase is 420 ps against a T/2 of 421 ps, so a window around
+       mid-cycle holds both latencies.
+     - medium
+     - The phase is the one of the sweep's first command, measured as the clocks run. Every later command
+       waits for the ring edge at that phase (to 0.5 ps), the run prints its wait bound of
+       T/gcd(4,000, T) ring cycles with a time-out one cycle above it, and two references that disagree fail
+       the run.
+     - run r37: the patched run at 800, 833, 842, 889 and 950 ps with its printed phase, bound and longest
+       wait
+   * - CS-3
+     - At 800 ps every command has one latency, and at 889 ps only a phase of 0 changes it, so the unpatched
+       sweep passes at both and shows nothing of the clock ratio.
+     - low
+     - The patched and unpatched sweeps run side by side at 833, 842 and 950 ps, where the unpatched one
+       fails. 800 ps shows only that the phase search ends at an exact ratio.
+     - run r37 (``make clear-sweep``)
+   * - CS-4
+     - A design that loses the beat on the counting edge and counts it a cycle later still settles at 1 for
+       the beat three edges before the drop and at 0 for the one four edges before, so the ports cannot show
+       it and the patched sweep passes it.
+     - low
+     - The weakness stays listed. The early or late clear is a separate gap, and the new check of the step's
+       place closes it.
+     - README, list of bench weaknesses

@@ -748,10 +748,25 @@ The two sets must not be mixed. The grade's Liberty views are written under its 
 ``clk`` at 833 ps and the grade's clock tree, so they do not describe a release 1.3 layout, and release
 1.3's views do not describe the grade.
 
-The grade was laid out by the flow of release 1.0, not by the ECOs, so it has no spare cells and no
-``dba_top_spares.txt``, and a logic fix to the grade needs new base layers. Its scan chains are stitched by
-location as in release 1.0, so their lengths and polarities are those that the grade's own scan shift check
-reports, not those of the tables above.
+The grade was laid out by the flow of release 1.0, not by the ECOs. Release 2.0 had no spare cells, so a
+logic fix to it needs new base layers. Its scan chains are stitched by location as in release 1.0, so their
+lengths and polarities are those that the grade's own scan shift check reports, not those of the tables above.
+
+Spare cells of the grade
+------------------------
+
+From release 2.1 the grade's top holds the 40 spare clusters of release 1.2, with the same eleven cells each,
+the same tie-offs and the same names, so a metal-only fix follows the rules of the section Spare cells.
+They are placed by the grade's own flow, after the scan chains are stitched and before the clock tree is
+built. The clusters sit at centres found in the same way as in release 1.2, over the grade's own placement,
+so they lie where the grade's logic is densest and not at release 1.2's positions.
+The grade's hand-off set lists them in its own ``dba_top_spares.txt``, every cell free except the ties.
+
+Each spare flop hangs on a leaf of the grade's ``clk`` tree ahead of every clock gate, where release 1.2's
+take the leaf of their neighbour, which can be gated. It joins the chain of the nearest ``clk`` register, just
+ahead of it, and takes that register's scan enable, so every chain keeps its ports, and the chains that hold a
+spare flop are one flop longer. A fix that uses the flop for a register behind a gate must add its enable in
+logic, for example with the cluster's AO22 as a hold multiplexer.
 
 Timing of the grade
 -------------------
@@ -789,8 +804,9 @@ Firmware and figures
 
 Firmware of release 1.3 needs no change. A layer takes the same number of cycles, so a 3 x 3 16-to-16 layer
 takes 7,695 ns instead of 8,213 ns, which is 6.3% less time for the 6.7% faster clock. The read bounds of the
-Release 1.3 section are counted in ``ring_clk`` cycles. They were simulated with ``clk`` at 889 ps and have
-not been simulated again at 833 ps.
+Release 1.3 section are counted in ``ring_clk`` cycles. From release 2.1 they are also simulated with ``clk`` at
+833 ps (``make grade-ring-bound``), where the cleared copy came at most 17 ring cycles after the reference edge,
+against the bound of 20.
 
 The grade's power and IR drop come from its own sign-off run, with each 256x128 SRAM priced at 6.41 mW and
 the 256x64 at 3.74 mW. For those figures against release 1.3's (144.58 mW, and 1.80% and 1.74% of static

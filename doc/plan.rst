@@ -1281,3 +1281,87 @@ The modules stay ``dba_tile`` and ``dba_top``, the clocks ``clk`` and ``ring_clk
 ``shift``, and every port keeps its name of release 1.3.
 ``make own-checks-g1200`` runs the own checks on the grade's top, flat timing and the loop slack included.
 The grade's hand-off set is kept apart from release 1.3's (:doc:`integration`, section Release 2.0).
+
+Release 2.1
+===========
+
+Release 2.1 signs off the 1.2 GHz grade.
+Release 2.0 met every layout, timing and power target at 833 ps, but the top stayed open on one run of release
+1.3's bench, whose sweep of ``clear_status`` across a last result beat asks for two landings on the counting
+edge and found one.
+The count steps as specified. The cause is in the bench, so release 2.1 changes the bench and not the RTL, and
+gives the grade's top the spare cells that release 1.2 gave the 1.125 GHz top.
+
+Why the sweep splits at 833 ps
+------------------------------
+
+A command's data byte is sampled on a ``ring_clk`` edge. The ring node raises its request two ring cycles
+(8,000 ps) later, and the core takes it through a two-flop synchronizer, so the number of ``clk`` edges from
+the sampling edge to the command's effect depends on the phase of that ring edge to ``clk``.
+At 889 ps, 8,000 ps is 9 cycles less 1 ps, and nearly every phase gives the same latency.
+At 833 ps it is 9.6 cycles: 330 ps of the 833 ps of phase give one latency and 503 ps the other.
+
+Release 1.3's sweep finds the drop edge of a ``restart`` on a held last beat before and after each trial and
+keeps only the trials whose two references agree.
+At 833 ps about half the trials were dropped (7 of 12 kept in run r35) and only one of them fell on the counting
+edge.
+The sweep also checked that the count steps once, but not where, so a clear acting a cycle early or late
+passed it.
+
+The grade's bench patch
+-----------------------
+
+``eco/clear_sweep/tb.patch`` is a third bench patch, applied after the two of release 1.3 and only to the grade's
+copy (``make grade-src``).
+Release 1.x keeps its bench, which passes at 889 ps.
+
+* The first command of the sweep sets the phase: the time from the last ``clk`` rise to the ring edge that
+  samples its data byte, measured as the clocks run.
+* Every later command, reference or trial, starts on the ring edge whose data byte is sampled at that phase,
+  to within 0.5 ps, and the bench checks the phase again at the sampling edge.
+* The phases recur every T/gcd(4,000, T) ring cycles (833 at 833 ps, 421 at 842 ps, 19 at 950 ps and 1 at
+  800 ps). The run prints this wait bound and fails if no edge at the phase comes within it.
+* At one phase both references of a trial must agree, and a disagreement fails the run.
+* A pass of one pixel tile runs ahead of each clear trial, so that the count is 1 or more and a clear that
+  does not act reads 2 or more.
+* Every check of release 1.3's sweep stays, with its bounds: one clean step from 0 to 1, the clear after, on and
+  before the counting edge at least 1, 2 and 1 times, and a ``restart`` that both moves and cuts a beat.
+* One check is added. The interface puts the clear two edges before the ``restart``'s drop (section Command
+  timing of :doc:`interface`), so the first count of 1 must come with the beat that moves three edges before
+  the drop.
+
+The patch removes no check and loosens none. The lines that it removes are the parity wait, the parity loop
+and their comments.
+
+A design that loses the beat on the counting edge and counts it a cycle later settles at the same counts on each
+side of the step, so the ports cannot show it and the patch does not find it (CS-4 in :doc:`design_review`).
+A clear acting one edge early or late is a separate gap, and the new check closes it.
+
+``make clear-sweep`` runs the ``tile_count`` run with release 1.3's bench and with the grade's at 833, 842 and
+950 ps, the grade's bench at 800 ps, both on release 1.3's RTL at 889 ps, and the grade's bench against four
+RTL patches of the count's clear in ``eco/clear_sweep/mutants`` (one edge early, one edge late, skipped on the
+counting edge, and losing the beat on it), and fails where a run does not end as expected.
+
+Spare cells in the grade
+------------------------
+
+Release 1.x's top carries 40 clusters of spare cells (440 cells) for metal-only fixes, and release 1.3 used
+24 of them. The grade's top takes the same clusters, so that the faster bin can take a metal-only fix as the
+1.125 GHz one did: two NAND2x1, two NOR2x1, two INVx1, a BUFx2, an AOI22x1, an AO22x1 and an SDFHx1 a cluster,
+with a TIELOx1 that ties every input low, named as in release 1.2.
+
+Release 1.2's spare step works on a routed database with every other cell locked, so the grade has a stage
+of its own, ``flow/grade/spares.tcl``, between scan stitching and detailed placement of the top.
+The centres come from the same k-means over the top's logic cells, started from cells spread evenly
+through the list sorted by place, so they repeat from run to run.
+Each cluster's flop takes the scan enable of the nearest ``clk`` register and joins that register's chain just
+ahead of it. Its clock is ``clk`` itself, ahead of every clock gate. Release 1.2 took the neighbour's leaf,
+which can be gated, and a flop behind a closed gate keeps whatever state it powered up with, which the
+equivalence check could not prove constant (run r38).
+Detailed placement then legalizes the cells beside their centres, and the clock tree, built after them,
+takes the flops as sinks.
+Cells and tie nets are marked do-not-touch.
+
+``make own-checks-g1200`` counts the clusters in the routed top (``scripts/check_spares.py``): 40 clusters
+of the eleven cells, every input on its cluster's tie net, each flop on the ``clk`` tree and in a chain.
+The same script writes the spare list that ``make grade-handoff`` hands over.

@@ -64,3 +64,5 @@ r35,5e670b3,dba_tile_1200,signoff,35.1,,9.5,0,0,1964.3,13775,grade working build
 r35,5e670b3,dba_top_1200,signoff,26.1,,11.0,0,0,4369.8,31026,grade working build; whole run SIGNOFF OPEN (26 pass); the locked bench's tile_count run fails its sweep at 833 ps; own checks pass; loop +58.4
 r36,a0d58df,dba_tile_1200,signoff,35.1,,9.5,0,0,1964.3,13775,release 2.0 from a clean checkout; whole run and --release SIGNOFF PASS (28 checks)
 r36,a0d58df,dba_top_1200,signoff,26.1,,11.0,0,0,4369.8,31026,release 2.0; whole run SIGNOFF OPEN, --release FAIL on the locked bench's tile_count run at 833 ps; own checks pass; grade not signed off
+r38,5321d8d,dba_tile_1200,signoff,35.1,,9.5,0,0,1964.3,13775,release 2.1 working build; whole run SIGNOFF PASS (28 checks); mutants 27 of 30 and 17 of 20
+r38,5321d8d,dba_top_1200,signoff,20.1,,12.1,0,0,4382.9,30846,release 2.1 working build with 440 spare cells and the grade's bench patch; whole run SIGNOFF PASS (31 checks); mutants 27 of 30 and 18 of 20; own checks pass; loop +58.4

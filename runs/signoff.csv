@@ -55,20 +55,20 @@ dba_top_1200,bench_lanes,16
 dba_top_1200,bench_layer_cycles,9238
 dba_top_1200,bench_workload_end_ns,39623
 dba_top_1200,bench_workload_start_ns,656
-dba_top_1200,cell_area_um2,4369.8
+dba_top_1200,cell_area_um2,4382.94
 dba_top_1200,core_area_um2,63419
 dba_top_1200,die_area_um2,65645.4
 dba_top_1200,excepted_endpoints,92
 dba_top_1200,exceptions,12
-dba_top_1200,hold_slack_ns,0.011044
+dba_top_1200,hold_slack_ns,0.012088
 dba_top_1200,layer_cycles_at_16_lanes,9238
 dba_top_1200,max_delays_ns,4.833
 dba_top_1200,period_ns,0.833
-dba_top_1200,power_mw,154.889
-dba_top_1200,setup_slack_ns,0.026093
+dba_top_1200,power_mw,155.008
+dba_top_1200,setup_slack_ns,0.02012
 dba_top_1200,synth_cells,14775
-dba_top_1200,timed_endpoints,29934
-dba_top_1200,wire_length_um,391900
+dba_top_1200,timed_endpoints,30014
+dba_top_1200,wire_length_um,394360
 dba_top_eco,bench_cycles,46779
 dba_top_eco,bench_lanes,16
 dba_top_eco,bench_layer_cycles,9238

@@ -35,7 +35,7 @@ RELEASED_FOLDERS = {"scripts": "scripts/"}
 # release 1.0 and comparing its layout with run r32's. The own checks' and the hand-off's
 # would need release 1.x's sign-off runs, so they are only listed here.
 SHARED_FLOW = ["flow/open.tcl", "flow/tile/floorplan.tcl", "flow/top/floorplan.tcl", "flow/cts.tcl", "flow/platform.mk",
-               "Makefile"]
+               "Makefile", "tools/tools.mk"]
 SHARED_CHECKS = ["scripts/checks.mk", "scripts/check_flat.tcl", "scripts/loop_slack.tcl", "scripts/reset_known_tb.sv",
                  "scripts/write_manifest.py"]
 

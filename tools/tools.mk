@@ -14,3 +14,4 @@ EQUIVALENCE = tools/eqcheck.sh
 
 SIMULATION = poppy sim
 TOP_BENCH_SIMULATION = poppy sim --threads 1 --build-threads 1 --timescale 1ns/1ps --top dba_top_tb -f
+RING_BOUND_SIMULATION = poppy sim --top ring_bound_tb --seed

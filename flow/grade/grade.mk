@@ -103,7 +103,7 @@ grade-ring-bound: $(G)/src/done
 	@grep -q '#0.417 clk = ~clk; #0.416 clk' $(G)/bound/ring_bound_tb.sv && grep -q 'urandom(seed) % 833' $(G)/bound/ring_bound_tb.sv \
 	    || { echo "FAIL the ring-bound bench's clock lines were not found"; exit 1; }
 	for seed in 1 2 3; do \
-	    $(SIMULATION) --top ring_bound_tb --seed $$seed $(G)/bound/ring_bound_tb.sv $(GRADE_BOUND_RTL) \
+	    $(RING_BOUND_SIMULATION) $$seed $(G)/bound/ring_bound_tb.sv $(GRADE_BOUND_RTL) \
 	        $(G)/src/tb/cells/ICGx1_ASAP7_75t_R.v +bound=$(RING_BOUND) > $(G)/bound/seed_$$seed.log 2>&1 \
 	        || { tail -5 $(G)/bound/seed_$$seed.log; exit 1; }; \
 	    tail -2 $(G)/bound/seed_$$seed.log; \

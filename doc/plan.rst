@@ -1330,8 +1330,8 @@ Release 1.x keeps its bench, which passes at 889 ps.
   timing of :doc:`interface`), so the first count of 1 must come with the beat that moves three edges before
   the drop.
 
-The patch removes no check and loosens none. The lines that it removes are the parity wait, the parity loop
-and their comments.
+The patch removes no check and loosens none. The lines that it removes are the trial's parity argument, the
+parity wait, the parity loop and their comments.
 
 A design that loses the beat on the counting edge and counts it a cycle later settles at the same counts on each
 side of the step, so the ports cannot show it and the patch does not find it (CS-4 in :doc:`design_review`).

@@ -130,7 +130,7 @@ the routed one. All twelve runs took 23.4 s at RTL, 119 s over the 48 runs on th
 393 ps in every start, since the clocks do not depend on the random state.
 
 CI (``.ci/run`` with an empty HOME, on a clean clone of ``d6fda17`` with an empty build folder) passed in 861 s,
-against 608 s for release 2.0's check of ``a0d58df``. Most of the difference is the grade's top bench, whose
+and again in 797 s on ``86f8e2f``, against 608 s for release 2.0's check of ``a0d58df``. Most of the difference is the grade's top bench, whose
 mutant draw repeats the longer ``tile_count`` run, and the clear sweep and read bound add about 15 s. A first
 CI run on ``566fa8a`` failed ``make release-inputs``, which judged ``tools/tools.mk`` by checksum although the
 grade had added a line to it. It is now judged like the Makefile, by rebuilding release 1.0 (``d6fda17``).

@@ -69,6 +69,33 @@ grade-classes:
 	        || { tail -20 $(G)/$$level/logs/classes_$(CLASS_STAGE).log; exit 1; }; \
 	    cat $(G)/$$level/classes_$(CLASS_STAGE).rpt; \
 	done
+
+# Worst paths of a routed grade top at one corner, read from a sign-off run's DEF,
+# parasitics and written SDC (in ns and fF), for the run records. The tile's views come from
+# PATHS_BUILD.
+PATHS_RUN ?= build/signoff/dba_top_1200
+PATHS_BUILD ?= $(G)
+PATHS_CORNER ?= SS
+PATHS_DELAY ?= max
+PATHS_COUNT ?= 10
+PATHS_TO ?=
+PATHS_REPORT ?= $(PATHS_BUILD)/top/paths_$(PATHS_CORNER)_$(PATHS_DELAY).rpt
+.PHONY: grade-paths
+grade-paths:
+	corner=$$(echo $(PATHS_CORNER) | tr A-Z a-z); \
+	libs=$$(case $$corner in ss) echo "$(SLOW_LIBS)";; tt) echo "$(TYPICAL_LIBS)";; ff) echo "$(FAST_LIBS)";; esac); \
+	for file in $(PATHS_RUN)/layout/final.def $(PATHS_RUN)/parasitics/$(PATHS_CORNER).spef \
+	    $(PATHS_RUN)/timing/func/$(PATHS_CORNER)/effective.sdc $(PATHS_BUILD)/tile/abstract/dba_tile_$$corner.lib; do \
+	    test -s $$file || { echo "FAIL $$file is missing"; exit 1; }; \
+	done; \
+	GRADE_SETTINGS=flow/grade/settings.tcl LEVEL=dba_top LEVEL_DIR=flow/top STAGE=timing_routed STAGE_DIR=$(PATHS_BUILD)/top \
+	DEF=$(PATHS_RUN)/layout/final.def SPEF=$(PATHS_RUN)/parasitics/$(PATHS_CORNER).spef \
+	SDC=$(PATHS_RUN)/timing/func/$(PATHS_CORNER)/effective.sdc SDC_UNITS="ns fF" \
+	CORNER_LIBS="$$libs" CORNER_MACRO_LIBS="$(SRAM_LIBS) $(PATHS_BUILD)/tile/abstract/dba_tile_$$corner.lib" MACRO_LIBS= \
+	MACRO_LEFS="$(SRAM_LEFS) $(PATHS_BUILD)/tile/abstract/dba_tile.lef" PATH_DELAY=$(PATHS_DELAY) PATH_COUNT=$(PATHS_COUNT) PATH_TO='$(PATHS_TO)' REPORT=$(PATHS_REPORT) \
+	    $(LAYOUT) scripts/worst_paths.tcl > $(PATHS_REPORT:.rpt=.log) 2>&1 || { tail -20 $(PATHS_REPORT:.rpt=.log); exit 1; }
+	@grep -c "^Startpoint" $(PATHS_REPORT)
+
 include flow/grade/signoff.mk
 
 # The clear sweep of the tile_count run with release 1.3's bench and with the grade's, at the

@@ -41,9 +41,11 @@ then passed with no undecided or sampled point. The record row of the top was up
 and then from this run.
 
 The spares cost the top some setup slack. The clock tree takes 40 more sinks and was rebuilt around them, and
-the hold repair after it added more buffers. The worst path is an input, ``wgt_data[60]`` to
-``u_wgt_rx.beat_data[60]``, through six hold buffers that the layout-only 20 ps offset at the stream inputs
-asks for.
+the hold repair after it added more buffers. In the first attempt the worst path was an input,
+``wgt_data[60]`` to ``u_wgt_rx.beat_data[60]`` (+15.7 ps), through six hold buffers. In this run that path has
+four and +61.3 ps, and the worst path is ``res_ready`` to ``u_res_tx.held[2]`` (+20.1 ps). This paragraph
+named the first attempt's path as this run's until run r39 read both, which also compares the worst paths
+with release 2.0's and shows what part of those buffers sign-off's hold budget needs.
 
 .. list-table:: The top, release 2.0 (run r35) against release 2.1 (this run)
    :header-rows: 1

@@ -322,8 +322,10 @@ The loop-slack report in the set reads as ``runs/reports/r38-loop-slack.txt``.
 CI
 ==
 
-CI runs on a clean clone of the commit that adds this record, with an empty ``HOME``. Its time is added
-here by the commit after it, which changes this record only.
+``.ci/run`` passed on a clean clone of ``8f84c59``, the commit that adds this record, with an empty ``HOME``
+and an empty build folder, in 796 s (about 13 minutes) on the developers' machine. Run r38's CI took 797 s.
+There is no lock beside a CI clone, so its lock checks are not applicable. This paragraph was added by the
+commit after ``8f84c59``, which changes this record only.
 
 Not checked or not met
 ======================

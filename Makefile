@@ -125,6 +125,7 @@ $(eval $(call top_abstract_rules,$(B)/top))
 $(eval $(call top_abstract_rules,$(E)/top))
 $(eval $(call top_abstract_rules,$(RC)/top))
 $(eval $(call top_abstract_rules,$(MT)))
+$(eval $(call top_abstract_rules,$(GMT)))
 
 # Hand-off set: every view of both levels as sign-off judged them, the loop-slack report and a
 # manifest. It takes the GDS and the sign-off runs as they stand and remakes neither, and the
@@ -331,7 +332,8 @@ signoff-metal: $(MT)/final.gds $(M)/synth/synth.v
 # The grade of release 2.0 follows release 1.3's steps, from its own sources and build folder.
 SIGNOFF_STEPS = signoff-tile signoff-top eco signoff-eco recover signoff-recovered metal signoff-metal mutants-seed7 \
     own-checks own-checks-eco own-checks-recovered own-checks-metal \
-    grade-gds signoff-tile-1200 signoff-top-1200 own-checks-g1200 handoff grade-handoff
+    grade-gds signoff-tile-1200 signoff-top-1200 own-checks-g1200 command-sweep signoff-top-1200-metal own-checks-g1200-metal \
+    handoff grade-handoff
 
 signoff: clean-flow
 	$(MAKE) gds

@@ -131,7 +131,24 @@ def main():
     parser.add_argument("--clock", default="clk", help="clock port of the spare flops")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--list", help="spare list for the hand-off, written after a pass")
+    parser.add_argument("--used", help="spares that a metal-only change took: name, tab, function")
     args = parser.parse_args()
+
+    used = {}
+    if args.used:
+        try:
+            with open(args.used) as lines:
+                for number, line in enumerate(lines, 1):
+                    if not line.strip():
+                        continue
+                    name, tab, function = line.rstrip("\n").partition("\t")
+                    if not tab or not name or not function.strip():
+                        raise Unreadable(f"{args.used}:{number}: not name, tab, function")
+                    used[name] = function
+        except (OSError, Unreadable) as problem:
+            print(f"FAIL {problem}")
+            print("spares: FAIL, used list not read")
+            return 1
 
     try:
         macros = read_lefs(args.lef)
@@ -230,6 +247,10 @@ def main():
         fail(f"{len(clusters)} clusters, {len(missing)} of 0 to {args.clusters - 1} missing"
              + (f", {len(extra)} beyond them" if extra else ""))
 
+    spare_names = {name for cluster in clusters.values() for name in cluster.values()}
+    for name in sorted(set(used) - spare_names):
+        fail(f"{name} is listed as used but is no spare cell")
+
     cells = sum(len(cluster) for cluster in clusters.values())
     tied = 0
     clocked = 0
@@ -253,6 +274,18 @@ def main():
             continue
         for role, name in cluster.items():
             if role == "tie":
+                continue
+            if name in used:
+                # A used spare must have left the tie on some input and drive a load; inputs
+                # that its function leaves unused stay on the tie.
+                inputs = [pin for pin, direction in macros.get(components[name][0], {}).items()
+                          if direction == "INPUT" and pin not in SUPPLY_PINS and (role != "flop" or pin == "D")]
+                if all(net_of.get((name, pin)) == low for pin in inputs):
+                    fail(f"{name} is listed as used but all its inputs are on {low}")
+                output = "QN" if role == "flop" else "Y"
+                net = net_of.get((name, output))
+                if net is None or len(nets[net]) < 2:
+                    fail(f"{name} is listed as used but its {output} drives nothing")
                 continue
             for pin, direction in macros.get(components[name][0], {}).items():
                 if pin in SUPPLY_PINS:
@@ -305,7 +338,7 @@ def main():
                 for role in CLUSTER_CELLS:
                     name = cluster[role]
                     master, _, x, y, orientation = components[name]
-                    state = TIE_STATE if role == "tie" else "free"
+                    state = TIE_STATE if role == "tie" else f"used {used[name]}" if name in used else "free"
                     out.write(f"{name} {master} {x / scale:.{digits}f} {y / scale:.{digits}f} {orientation} {state}\n")
     return 0
 

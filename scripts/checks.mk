@@ -13,9 +13,10 @@ CHECK_SIGNOFF = build/signoff
 
 # The top under check: the flow's top of release 1.0 (CHECK_TOP=flow), the routed top of
 # release 1.1 after the tile-count ECO (CHECK_TOP=eco), the top of release 1.2 recovered from
-# it (CHECK_TOP=recovered), release 1.3's metal-only change of that (CHECK_TOP=metal) or the
-# 1.2 GHz grade of release 2.0 (CHECK_TOP=g1200), each with its own results folder C. The
-# tile is the flow's in the first four and the grade's own in the last. Loop slack and the IR
+# it (CHECK_TOP=recovered), release 1.3's metal-only change of that (CHECK_TOP=metal), the
+# 1.2 GHz grade of release 2.1 (CHECK_TOP=g1200) or release 2.2's metal-only change of that
+# (CHECK_TOP=g1200-metal), each with its own results folder C. The tile is the flow's in the
+# first four and the grade's own in the last two. Loop slack and the IR
 # sum read each level's sign-off run (tile_CHECK_RUN, top_CHECK_RUN), whose report must carry
 # the level's _CHECK_NAME. Flat timing and loop slack read the top's SDC, top_CHECK_SDC.
 CHECK_TOP ?= flow
@@ -56,30 +57,45 @@ CHECK_TB_CELLS ?= build/eco/tile_count/src/tb/cells
 endif
 C = build/checks/$(CHECK_TOP)
 CHECK_RTL_DIR = $(C)/rtl
-else ifeq ($(CHECK_TOP),g1200)
+else ifneq ($(filter g1200 g1200-metal,$(CHECK_TOP)),)
 tile_CHECK_DIR = build/g1200/tile
-top_CHECK_DIR ?= build/g1200/top
 tile_CHECK_RUN = $(CHECK_SIGNOFF)/dba_tile_1200
-top_CHECK_RUN ?= $(CHECK_SIGNOFF)/dba_top_1200
 tile_CHECK_NAME = dba_tile_1200
+top_CHECK_SDC = constraints/dba_top_1200.sdc
+CHECK_PERIOD_NS = 0.833
+ifeq ($(CHECK_TOP),g1200)
+top_CHECK_DIR ?= build/g1200/top
+top_CHECK_RUN ?= $(CHECK_SIGNOFF)/dba_top_1200
 top_CHECK_NAME = dba_top_1200
 CHECK_DESIGN ?= designs/dba_top_1200.json
 CHECK_TB_CELLS ?= build/g1200/src/tb/cells
-top_CHECK_SDC = constraints/dba_top_1200.sdc
-CHECK_PERIOD_NS = 0.833
 # Results of a stage before the final one go to a folder of their own, so that they never stand
 # where the final loop-slack report is taken from.
 C = build/checks/g1200$(if $(filter-out final,$(CHECK_STAGE)),_$(CHECK_STAGE))
+else
+# release 2.2: the metal-only change of the grade's routed top, with its own sources and bench
+ifneq ($(CHECK_STAGE),final)
+$(error the metal-only top is checked at its final stage only, not CHECK_STAGE=$(CHECK_STAGE))
+endif
+top_CHECK_DIR ?= build/g1200/metal/top
+top_CHECK_RUN ?= $(CHECK_SIGNOFF)/dba_top_1200_metal
+top_CHECK_NAME = dba_top_1200_metal
+CHECK_DESIGN ?= designs/dba_top_1200_metal.json
+CHECK_TB_CELLS ?= build/g1200/metal/src/tb/cells
+CHECK_SPARES_USED = --used build/g1200/metal/top/metal_spares.txt
+C = build/checks/g1200-metal
+CHECK_EXTRA_METAL = metal-goals
+endif
 CHECK_RTL_DIR = $(C)/rtl
 # The level settings of the grade's own build. They must override, since the levels' config.mk
 # files are read after this one.
 override tile_SDC = constraints/dba_tile_1200.sdc
 override top_SDC = constraints/dba_top_1200.sdc
 override top_MACRO_LIBS = $(SRAM_LIBS) build/g1200/tile/abstract/dba_tile_ss.lib
-# The grade's top alone carries spare cells from the flow.
-CHECK_EXTRA = spare-cells
+# The grade's tops alone carry spare cells from the flow.
+CHECK_EXTRA = spare-cells $(CHECK_EXTRA_METAL)
 else
-$(error CHECK_TOP is flow, eco, recovered, metal or g1200, not $(CHECK_TOP))
+$(error CHECK_TOP is flow, eco, recovered, metal, g1200 or g1200-metal, not $(CHECK_TOP))
 endif
 
 # Parasitics of the stage: its own SPEF where the flow wrote one, else the checks extract or
@@ -97,7 +113,7 @@ CHECK_NETLISTS = $(C)/tile/netlist.v $(C)/top/netlist.v
 
 .PHONY: own-checks scan-shift scan-shift-tile scan-shift-top reset-known reset-known-rtl reset-known-netlist
 .PHONY: flat-timing loop-slack slvt-share stage-targets ir-sum checks-always own-checks-eco own-checks-recovered own-checks-metal
-.PHONY: own-checks-g1200 spare-cells
+.PHONY: own-checks-g1200 own-checks-g1200-metal spare-cells metal-goals
 
 checks-always:
 
@@ -210,7 +226,7 @@ loop-slack: $(C)/loop_slack.rpt
 
 ifeq ($(CHECK_TOP),flow)
 build/checks/eco/loop_slack.rpt build/checks/recovered/loop_slack.rpt build/checks/metal/loop_slack.rpt \
-    build/checks/g1200/loop_slack.rpt: checks-always
+    build/checks/g1200/loop_slack.rpt build/checks/g1200-metal/loop_slack.rpt: checks-always
 	$(MAKE) --no-print-directory $@ CHECK_TOP=$(notdir $(@D)) CHECK_STAGE=final
 endif
 
@@ -242,9 +258,16 @@ ir-sum:
 	tclsh scripts/check_ir_sum.tcl $(tile_CHECK_NAME) $(tile_CHECK_RUN)/report.json $(tile_CHECK_DIR)/final.def \
 	    $(top_CHECK_NAME) $(top_CHECK_RUN)/report.json $(top_CHECK_DIR)/final.def
 
+# Release 2.2's goals against release 2.1's flat timing and loop slack (run r39): flat func setup
+# and hold at most 1 ps lower, and the loop slack of every tile no lower
+METAL_GOALS = --setup 21.1 --hold 10.3 --loop-slack 58.4
+metal-goals: $(C)/flat/func_ss.txt $(C)/flat/func_ff.txt $(C)/loop_slack.rpt scripts/check_metal_goals.py
+	python3 scripts/check_metal_goals.py --flat-ss $(C)/flat/func_ss.txt --flat-ff $(C)/flat/func_ff.txt \
+	    --loop $(C)/loop_slack.rpt $(METAL_GOALS)
+
 # the grade's spare clusters: masters, tie-offs, clock and scan chain
 spare-cells:
-	python3 scripts/check_spares.py --def $(top_CHECK_DIR)/$(CHECK_STAGE).def \
+	python3 scripts/check_spares.py --def $(top_CHECK_DIR)/$(CHECK_STAGE).def $(CHECK_SPARES_USED) \
 	    --lef $(CELL_LEFS) $(SRAM_LEFS) $(tile_CHECK_DIR)/abstract/dba_tile.lef
 
 # Every check runs, so that one miss does not hide the others.
@@ -257,7 +280,7 @@ own-checks:
 	exit $$status
 
 # the same checks on the ECO'd tops of releases 1.1, 1.2 and 1.3, and on both levels of the grade
-own-checks-eco own-checks-recovered own-checks-metal own-checks-g1200:
+own-checks-eco own-checks-recovered own-checks-metal own-checks-g1200 own-checks-g1200-metal:
 	$(MAKE) --no-print-directory own-checks CHECK_TOP=$(patsubst own-checks-%,%,$@)
 
 .DEFAULT_GOAL := $(checks_default_goal)

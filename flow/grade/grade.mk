@@ -45,11 +45,18 @@ $(G)/top/spares.txt: $(G)/top/final.def scripts/check_spares.py
 	    --lef $(CELL_LEFS) $(SRAM_LEFS) $(G)/tile/abstract/dba_tile.lef --list $@.partial
 	mv $@.partial $@
 
-# The grade's hand-off set, beside release 1.3's, from its own sign-off runs
-.PHONY: grade-handoff
-grade-handoff: $(G)/src/done
+# The grade's hand-off set, beside release 1.3's, from its own sign-off runs: release 2.2's top, the
+# metal-only change of 2.1's, with the grade's tile. make grade-handoff-2.1 gives release 2.1's.
+.PHONY: grade-handoff grade-handoff-2.1
+grade-handoff: $(G)/src/done $(GM)/src/done
+	$(GRADE_MAKE) $(GM)/top/spares.txt
+	$(GRADE_MAKE) handoff H=build/handoff-1200 HANDOFF_TOP=$(GM)/top HANDOFF_TOP_RUN=dba_top_1200_metal \
+	    HANDOFF_TILE_RUN=dba_tile_1200 HANDOFF_LOOP=build/checks/g1200-metal/loop_slack.rpt \
+	    HANDOFF_EXTRA=dba_top_spares.txt=$(GM)/top/spares.txt HANDOFF_GRADE="1.2 GHz, clk at 833 ps (release 2.2)"
+
+grade-handoff-2.1: $(G)/src/done
 	$(GRADE_MAKE) $(G)/top/spares.txt
-	$(GRADE_MAKE) handoff H=build/handoff-1200 HANDOFF_TOP=$(G)/top HANDOFF_TOP_RUN=dba_top_1200 \
+	$(GRADE_MAKE) handoff H=build/handoff-1200-2.1 HANDOFF_TOP=$(G)/top HANDOFF_TOP_RUN=dba_top_1200 \
 	    HANDOFF_TILE_RUN=dba_tile_1200 HANDOFF_LOOP=build/checks/g1200/loop_slack.rpt \
 	    HANDOFF_EXTRA=dba_top_spares.txt=$(G)/top/spares.txt HANDOFF_GRADE="1.2 GHz, clk at 833 ps (release 2.1)"
 
@@ -97,6 +104,7 @@ grade-paths:
 	@grep -c "^Startpoint" $(PATHS_REPORT)
 
 include flow/grade/signoff.mk
+include flow/grade/metal.mk
 
 # The clear sweep of the tile_count run with release 1.3's bench and with the grade's, at the
 # periods that show the clock ratio, and against RTL patches that move the count's clear

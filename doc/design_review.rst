@@ -10,8 +10,10 @@ found.
 Rows ER-1 to ER-5 are faults found in the plan of the release 1.1 ECO (the tile count), rows RC-1 to RC-4
 faults found in the plan of the release 1.2 ECO (area and power recovery of the top, with spare cells),
 rows MR-1 to MR-3 faults found in the plan of the release 1.3 metal-only ECO (the clear of the tile count),
-rows SG-1 to SG-3 faults found in the plan of release 2.0 (the 1.2 GHz speed grade), and rows CS-1 to CS-4
-faults found in the plan of release 2.1 (the grade's clear sweep and spare cells).
+rows SG-1 to SG-3 faults found in the plan of release 2.0 (the 1.2 GHz speed grade), rows CS-1 to CS-4
+faults found in the plan of release 2.1 (the grade's clear sweep and spare cells), and rows CO-1 to CO-5
+faults reported against the plan of release 2.2 (a command lands once across a core reset). Two of those, CO-1
+and CO-3, did not hold against the released RTL, and the plan now states the fact that each turns on.
 
 .. list-table::
    :header-rows: 1
@@ -348,3 +350,48 @@ faults found in the plan of release 2.1 (the grade's clear sweep and spare cells
      - The weakness stays listed. The early or late clear is a separate gap, and the new check of the step's
        place closes it.
      - README, list of bench weaknesses
+   * - CO-1
+     - If the request's synchronizer were cleared by the core reset, then at 833 ps a take on ``C - 1`` would
+       set ``taken``, a reset asserting on ``C + 1`` would cut the acknowledge, and the synchronizer would show
+       the request low on the next edge, so ``taken`` would clear and the same transfer would be taken again
+       after the reset with its ``restart`` acting twice.
+     - high as reported; does not hold
+     - No change to the design. The request's two-flop synchronizer has no reset and runs through a core
+       reset, which ``taken`` relies on, and the plan says so. The mutant with ``taken`` cleared by the core
+       reset stands for the failing case.
+     - the reset sweep (``+test=command_reset``) with the reset on ``C + 1`` and ``C + 2``, and the mutant
+       ``taken_cleared_by_reset`` (``make command-sweep``)
+   * - CO-2
+     - With the internal reset held across ``C`` the synchronized request is high and the acknowledge is
+       held at 0, so a bare take (without the reset) is high on every edge of the reset. ``taken`` would be set
+       inside the reset and mask the command when the reset ends, so ``discarding`` would stay 1 and the
+       ``restart`` would be lost. Synthesis folds each synchronous reset into the register's D logic, so a take
+       net found in the netlist carries no reset.
+     - high
+     - ``taken`` is set from the acknowledge register's D input, which carries the reset. A mutant with
+       ``taken`` set by a take that ignores the reset is added, and a reset held across ``C`` is a case of the
+       sweep.
+     - the sweep's held cases, the mutant ``taken_set_by_bare_take``, and sign-off's equivalence of the ECO
+       netlist with the patched RTL (``dba_top_1200_metal``)
+   * - CO-3
+     - If release 2.0 had changed the RTL for timing, a patch stacked on release 1.3's two RTL patches alone
+       would be checked against RTL without it.
+     - low as reported; does not hold
+     - No change. The grade's RTL is release 1.3's with no patch of its own (its sources apply the two 1.3
+       patches and the clear-sweep bench patch only), and the plan says so.
+     - sign-off's equivalence check of ``dba_top_1200_metal``
+   * - CO-4
+     - The release run's sums of run r39 hold no layout of release 2.2, so its top would go unchecked or fail
+       against 2.1's sum.
+     - low
+     - The 2.2 top is compared with the working build's sums, and every other layout with run r39's.
+     - the release run's byte comparison
+   * - CO-5
+     - The count of 376 free cells in release 1.x's top can be read as 440 less 24 used; it is the count with
+       the 40 ties aside, as run r32 gives it. Release 1.x's spare flops take the clock leaf of their
+       neighbour, which can sit behind a clock gate, so a ``taken`` flop there would miss the request's fall
+       and mask the next command.
+     - low
+     - The count is stated with the ties aside, and a 1.x version of this patch needs a flop on an ungated
+       leaf near the receiver.
+     - nothing in release 2.2, which leaves release 1.x unchanged; the README lists it

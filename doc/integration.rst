@@ -713,9 +713,9 @@ The clear also clears the sticky bits of ``STATUS``, as in every release. Firmwa
 ``clear_status`` in mid-frame to acknowledge an error will therefore find the count restarted from that
 point, and should take the count before it clears. A ``COMMAND`` written while ``rst_n`` is low now lands when
 the reset ends, with the configuration replay, and clears the count and the ``STATUS.abort`` of that reset.
-The bound then counts from the rise of ``rst_n``. Firmware that orders a core reset should leave those 20
-cycles after its last ``COMMAND`` write before asserting it, because a command taken just before the reset
-can land once more after it.
+The bound then counts from the rise of ``rst_n``. Firmware for releases 1.3 to 2.1 that orders a core reset
+should leave those 20 cycles after its last ``COMMAND`` write before asserting it, because a command taken
+just before the reset can land once more after it. Release 2.2 needs no such wait (see Release 2.2 below).
 
 The change uses 24 of the 440 spare cells, in clusters 12, 19, 21, 22 and 29, and leaves every spare flop
 free, so the chains keep the lengths of the release 1.2 table above. Its new wires run on M2 to M4.
@@ -767,6 +767,23 @@ take the leaf of their neighbour, which can be gated. It joins the chain of the 
 ahead of it, and takes that register's scan enable, so every chain keeps its ports, and the chains that hold a
 spare flop are one flop longer. A fix that uses the flop for a register behind a gate must add its enable in
 logic, for example with the cluster's AO22 as a hold multiplexer.
+
+Release 2.2
+-----------
+
+Release 2.2 makes a ``COMMAND`` act once across a core reset, so the firmware may reset the core at any time
+after a ``COMMAND`` write, with no wait. The Interface page (section Commands and a core reset) gives what
+``STATUS`` reads after the replay for each edge of the reset. Firmware written for release 2.1, which waits the
+20 ``ring_clk`` cycles, works unchanged. Release 1.3 keeps the wait.
+
+It is a metal-only change of the routed 2.1 top on the grade's spare cells. The base layers, fill included,
+are release 2.1's, and so are the ports, pins, outline, keep-out, supply straps and the tile. The configuration
+receiver gains one register, held in the spare flop ``spare_19_flop`` on an ungated leaf of ``clk``, and five
+gates of the same cluster. The flop stays on its scan chain, so the chains keep release 2.1's lengths. The
+new wires run on M2 to M4. The grade's ``dba_top_spares.txt`` of release 2.2 marks the six cells ``used``
+with the function that each now serves. The other 34 clusters and the rest of cluster 19 stay free, which
+leaves 39 spare flops. The hand-off views come from the metal top (the manifest names its sign-off run,
+``dba_top_1200_metal``), and the views of release 2.1 must not be used with it.
 
 Timing of the grade
 -------------------

@@ -13,6 +13,8 @@ Release 1.3 lets ``clear_status`` clear the tile count and takes a ``COMMAND`` w
 the reset ends; the places that this changes name release 1.3, and what they name release 1.1 for holds in
 releases 1.1 and 1.2.
 Releases 2.0 and 2.1, the 1.2 GHz grade, have the function of release 1.3.
+Release 2.2, the grade's metal fix, makes a ``COMMAND`` act once across a core reset (section Command timing);
+it has release 1.3's function in every other place.
 The ports of both levels are the same in every release.
 
 Top-level ports
@@ -399,7 +401,60 @@ edge ``D - 3`` is counted on the clear's own edge and leaves 1, one that moves o
 that moves on ``D - 2`` or later counts to 1 after the clear.
 
 Both facts describe the RTL of release 1.3 as released.
-Release 2.1 states them and changes no RTL and no outcome.
+Release 2.1 states them and changes no RTL and no outcome, and release 2.2 keeps them.
+
+Commands and a core reset
+-------------------------
+
+Here ``C`` is the edge where a command reaches the core, as above.
+The core takes the command one ``clk`` edge earlier, on ``C - 1``, and the acknowledge of the transfer rises on
+that edge.
+The ring side drops the request once it has seen the acknowledge through its synchronizer, at most about two
+``ring_clk`` cycles later.
+Let ``A`` be the ``clk`` edge where the internal core reset asserts, that is the edge where the readies and
+``res_valid`` fall, two edges after the first edge that samples ``rst_n`` low.
+The core's registers are in reset from ``A + 1``, and a command pulse that is still pending at ``A`` is masked.
+
+In release 2.2 a command acts once whatever ``A`` is.
+If the reset asserts on ``C - 2`` or earlier, or is held across ``C``, the core has not taken the command, and it
+lands once with the configuration replay in the first ``clk`` cycle after the internal reset is released.
+If the reset asserts on ``C - 1`` or later, the core took the command before the reset and does not act on it
+again.
+On ``C - 1`` the command's pulse is masked by the reset, which itself does all that either command does except
+end the discarding state and clear ``abort``.
+From ``C`` on the command acted on ``C``.
+Either way what the reset did stands after the replay.
+The replay still lands the configuration (``CTRL``), with the command bits ignored.
+
+.. list-table:: STATUS after the replay, for a command and a core reset that asserts on edge A
+   :header-rows: 1
+
+   * - Internal reset asserts on
+     - Release 2.2
+     - Releases 1.3 to 2.1
+   * - ``C - 2`` or earlier, or held across ``C``
+     - the command lands once after the reset: ``discarding`` reads 0 after a ``restart``, and ``abort`` reads 0
+       after a ``clear_status``
+     - as release 2.2
+   * - ``C - 1``
+     - taken before the reset and masked by it: ``discarding`` and ``abort`` read 1
+     - lands once after the reset (0), unless the ring side saw the one-cycle acknowledge, in which case the
+       command is lost (1); which of the two depends on the clock phase
+   * - ``C`` until the ring side has seen the acknowledge
+     - acted on ``C``: ``discarding`` and ``abort`` read 1
+     - acted on ``C`` and again after the reset: ``discarding`` and ``abort`` read 0
+   * - later
+     - acted on ``C``: ``discarding`` and ``abort`` read 1
+     - as release 2.2
+
+A ``restart`` that finds a result beat held drops ``res_valid`` on ``C + 2`` when ``A`` is later than ``C + 2``, and
+on ``A`` otherwise.
+In releases 1.3 to 2.1 the window of the second act is as long as it takes the ring side to see the acknowledge,
+and a reset that is still held when the ring side drops the request ends it early.
+With resets of 8 ``clk`` cycles the testbench saw the second act from ``C`` up to ``C + 4`` at 833 ps, and up to
+``C + 2`` or ``C + 3`` at 889 ps, depending on the phase.
+Release 2.2 needs no wait between a ``COMMAND`` write and a core reset. Releases 1.3 to 2.1 need the 20
+``ring_clk`` cycles given below.
 
 Tile count
 ----------
@@ -431,10 +486,12 @@ A ``COMMAND`` written while the core is in reset waits in the ring node, and whe
 the configuration replay, in the first ``clk`` cycle after the internal reset is released.
 It then clears the count and the ``STATUS.abort`` that this reset set, and a ``restart`` in it ends the
 discarding state.
-A command that the core took less than about two ``ring_clk`` cycles before a core reset can have its
-acknowledge cut off by that reset, and then lands a second time when the reset ends.
+In releases 1.3 to 2.1, a command that the core took less than about two ``ring_clk`` cycles before a core reset
+can have its acknowledge cut off by that reset, and then lands a second time when the reset ends.
 A ``clear_status`` written right before a core reset can in this way clear the ``STATUS.abort`` of that reset,
-so firmware that resets the core leaves the 20 cycles of the bound after its last ``COMMAND`` write first.
+so firmware of those releases that resets the core leaves the 20 cycles of the bound after its last
+``COMMAND`` write first.
+Release 2.2 takes such a command once, as section Commands and a core reset gives.
 
 .. list-table:: What changes the tile count
    :header-rows: 1
@@ -526,6 +583,14 @@ Where requests meet
    * - ``COMMAND`` written while the core is in reset (release 1.3)
      - the command waits and lands with the replay when the reset ends; ``clear_status`` then clears the count
        and the ``STATUS.abort`` that this reset set, within the bound counted from the rise of ``rst_n``
+   * - ``COMMAND`` taken by the core less than about two ``ring_clk`` cycles before a core reset asserts
+       (releases 1.3 to 2.1)
+     - the command can act before the reset and again with the replay, so a ``restart`` ends the discarding
+       state and a ``clear_status`` clears the ``STATUS.abort`` of that reset; firmware waits 20 ``ring_clk``
+       cycles after a ``COMMAND`` write before a core reset
+   * - ``COMMAND`` and a core reset at any distance (release 2.2)
+     - the command acts once: after the reset if the internal reset asserts on ``C - 2`` or earlier or is held
+       across ``C``, else before it, and the replay then lands ``CTRL`` alone (section Commands and a core reset)
    * - ``COMMAND`` with ``clear_status`` written in the first ``ring_clk`` cycle after ``rst_n`` rises, or in the
        first allowed cycle after ``ring_rst_n`` rises (release 1.3)
      - the clear lands with the replay or in the transfer after it, and ``TILE_COUNT`` reads the cleared count

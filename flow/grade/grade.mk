@@ -4,6 +4,8 @@
 G = build/g1200
 GRADE_PATCHES = $(METAL_PATCHES) eco/clear_sweep/tb.patch
 GRADE_RTL = $(patsubst %,$(G)/src/%,$(RTL))
+# release 2.2, the metal-only change of the grade's top (flow/grade/metal.mk)
+GM = $(G)/metal
 
 # the patched sources, in a copy
 $(G)/src.hash: FORCE

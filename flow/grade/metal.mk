@@ -1,7 +1,6 @@
 # Release 2.2: a command lands once across a core reset, as a metal-only ECO on the spare cells
 # of the routed 2.1 grade top
 
-GM = $(G)/metal
 GM_PATCHES = $(GRADE_PATCHES) eco/command_once/rtl.patch eco/command_once/tb.patch
 GM_RTL = $(patsubst %,$(GM)/src/%,$(RTL))
 GM_SDC = constraints/dba_top_1200.sdc

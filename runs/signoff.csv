@@ -69,6 +69,25 @@ dba_top_1200,setup_slack_ns,0.02012
 dba_top_1200,synth_cells,14775
 dba_top_1200,timed_endpoints,30014
 dba_top_1200,wire_length_um,394360
+dba_top_1200_metal,bench_cycles,46779
+dba_top_1200_metal,bench_lanes,16
+dba_top_1200_metal,bench_layer_cycles,9238
+dba_top_1200_metal,bench_workload_end_ns,39623
+dba_top_1200_metal,bench_workload_start_ns,656
+dba_top_1200_metal,cell_area_um2,4382.94
+dba_top_1200_metal,core_area_um2,63419
+dba_top_1200_metal,die_area_um2,65645.4
+dba_top_1200_metal,excepted_endpoints,92
+dba_top_1200_metal,exceptions,12
+dba_top_1200_metal,hold_slack_ns,0.012088
+dba_top_1200_metal,layer_cycles_at_16_lanes,9238
+dba_top_1200_metal,max_delays_ns,4.833
+dba_top_1200_metal,period_ns,0.833
+dba_top_1200_metal,power_mw,155.008
+dba_top_1200_metal,setup_slack_ns,0.02012
+dba_top_1200_metal,synth_cells,14794
+dba_top_1200_metal,timed_endpoints,30016
+dba_top_1200_metal,wire_length_um,394399
 dba_top_eco,bench_cycles,46779
 dba_top_eco,bench_lanes,16
 dba_top_eco,bench_layer_cycles,9238

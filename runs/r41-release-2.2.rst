@@ -58,7 +58,31 @@ was moved to that commit, and in the same build folder ``make signoff-top-1200-m
 grade-handoff grade-release`` ran again from 19:28. Make rebuilt nothing, since no layout input had
 changed.
 
-The second pass was still running when this version of the record was committed, and its verdicts follow in the next one.
+.. list-table:: Verdicts of the second pass, at ``eefe184``
+   :header-rows: 1
+
+   * - Configuration
+     - Whole run
+     - ``--release`` (``make grade-release``)
+   * - ``dba_tile_1200``
+     - SIGNOFF PASS, 28 checks (first pass; its inputs are unchanged)
+     - SIGNOFF PASS, 28 checks
+   * - ``dba_top_1200_metal``
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS dba_top_1200_metal: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS dba_tile_1200: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dba_top_1200_metal: 31 passed; not applicable: antenna, rebuilt, faults   (--release)
+
+The whole run of the 2.2 top took 32 minutes, the own checks of the 2.2 top passed again, and
+``grade-handoff`` wrote 2.2's set. ``make grade-release`` took 40 (tile 5.5, top 34.5) minutes. The whole run's checks, and both
+release runs, are in ``runs/reports/r41-dba_top_1200_metal.txt`` and ``r41-release-runs.txt``.
 
 Time of each step
 =================
@@ -155,7 +179,7 @@ Release 2.1 against release 2.2
      - passes, 39 runs
    * - mutants, release draw, top
      - 27 of 30 and 18 of 20
-     - 28 of 30 and 18 of 20 in the working build's runs (r40); the release draw follows
+     - 28 of 30 and 18 of 20 (tile: 27 of 30 and 17 of 20)
 
 The own checks of the 2.2 top in ``make signoff`` passed: the 17 chains shift (the spare flop stays on its
 chain), no control output is unknown after reset, flat timing and loop slack as above, the SLVT share, the
@@ -164,9 +188,22 @@ stage targets, the IR sum, the spare list (six used with their functions, the re
 Hand-off
 ========
 
-The hand-off of 2.2 is written by the second pass.
+``make grade-handoff`` wrote ``build/handoff-1200`` in the second pass. Its manifest names the grade at its
+head, commit ``eefe184`` with a clean tree, and the runs ``dba_top_1200_metal`` and ``dba_tile_1200``, both PASS,
+with every recorded input unchanged since:
+
+.. code-block:: text
+
+   Speed grade: 1.2 GHz, clk at 833 ps (release 2.2). Its views serve that grade alone.
+   Commit eefe184fa406dcfe4bdce8604265c9e530bd9786 (HEAD). The working tree was clean.
+   dba_top   dba_top_1200_metal build/signoff/dba_top_1200_metal PASS     no       1.6d
+   dba_tile  dba_tile_1200 build/signoff/dba_tile_1200 PASS     no       1.6d
+   dba_top_spares.txt lists 440 spare cells of 8 masters, one a line as named spare_*.
+
+Its spare list marks the six cells of cluster 19 ``used`` with their functions and every other cell free, the
+ties aside. The ``--release`` runs came after the hand-off, so the manifest does not name them.
 
 CI
 ==
 
-CI on the release commit runs after the second pass.
+CI on the release commit follows in the next commit of this record.

@@ -716,6 +716,8 @@ These are the open and estimated items in full. The README lists each in a line.
 - In releases 1.3 to 2.1 a core reset asserting on ``C - 1`` lands the command after the reset, or loses it
   where the ring side saw the one-cycle acknowledge; which of the two depends on the clock phase, and the
   bench saw only the first.
+- CI on release 2.2's commit took 1,698 s, over the 20-minute aim: the simulator compiles each build of the
+  2.2 bench for about 12 minutes, likely because the bench patch moves the test dispatch into a task (run r41).
 - Release 2.2's first whole sign-off run in the release run failed its record check, because
   ``runs/signoff.csv`` held no row for ``dba_top_1200_metal``. The figures were recorded from a whole run of the
   working build, and the 2.2 verdicts come from a second pass on the same clean build (run r41).

@@ -138,9 +138,11 @@ The working build was judged by three partial runs of ``signoff/dba_top_1200_met
 The first run left the bench out, so its goals check failed on the one goal that the bench measures (the layer
 time); the other seven goals passed: no cell added, removed, resized or moved, 11 nets rerouted, and setup at
 SS +20.1 ps. Equivalence passed with the spare flop in place of the RTL's ``taken``. The mutant draw of the
-bench caught 28 of 30 and 18 of 20. A whole run and a ``--release`` run of the working build were not made:
-the release run r41 started on the same inputs before there was time for them, and one whole sign-off runs at
-a time. Run r41's whole and ``--release`` runs are on a layout whose bytes are compared with this build's.
+bench caught 28 of 30 and 18 of 20. Later, when run r41's first whole run of the 2.2 top failed its record check for want
+of recorded figures, a whole run of the working build with ``--record`` gave SIGNOFF PASS (30 checks, the
+record check not compared in that run) and wrote the figures (commit ``eefe184``,
+``runs/reports/r40-whole-record.txt``). A ``--release`` run of the working build was not made. Run r41's
+whole and ``--release`` runs are on a clean build whose 2.2 top is the same bytes as this one.
 
 Own checks
 ==========

@@ -206,4 +206,9 @@ ties aside. The ``--release`` runs came after the hand-off, so the manifest does
 CI
 ==
 
-CI on the release commit follows in the next commit of this record.
+``.ci/run`` passed on a clean clone of the release commit ``35d573f``, with an empty ``HOME`` and an empty build
+folder, in 1,698 s (28 minutes), with nothing else running. That misses the 20-minute aim. The time goes to the
+2.2 top's bench in ``make grade-bench``: its bench check took 1,147 s, against 209 s for the 2.1 top's in run
+r39's CI, and the simulator spent about 12 minutes compiling each build of the patched bench. The bench
+patch moves the test dispatch into a task so that run 9 can carry a second test, which is the likely cause; it
+was not measured apart. Until the patch is reworked in a later release, CI stays near 28 minutes.

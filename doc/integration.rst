@@ -395,8 +395,8 @@ the firmware repeats steps 4, 5, 7 and 8 and need not rewrite ``CTRL``.
 
 A ring reset (``ring_rst_n`` alone) returns the ring registers to their defaults and loses any frame in flight.
 The defaults are replayed to the core within 16 ``ring_clk`` cycles of ``ring_rst_n`` rising. The firmware
-waits 4 ``ring_clk`` cycles before its first byte, writes ``CTRL`` again where it was not 0, and starts no
-pixel tile until the replay has landed. The core's streams carry on.
+waits before its first byte as :doc:`interface` (section Register ring) gives, writes ``CTRL`` again where it
+was not 0, and starts no pixel tile until the replay has landed. The core's streams carry on.
 
 A framing error sets ``STATUS.load_error`` or ``STATUS.record_error`` and puts the block into the discarding
 state. The firmware recovers with steps 5, 7 and 8. A ``restart`` drops ``res_valid`` even in mid-result, so
@@ -706,7 +706,7 @@ The firmware counts the pixel tiles of a frame this way:
 2. Run the frame.
 3. At its end, read ``STATUS`` and then ``TILE_COUNT``, at least 20 ``ring_clk`` cycles after the data byte of
    the ``COMMAND`` frame. ``TILE_COUNT`` is then the number of pixel tiles whose last result beat moved since
-   the clear, as of the last status transfer (at most about 16 ``ring_clk`` cycles old), as long as
+   the clear, as of the last status transfer (at most 16 ``ring_clk`` cycles old), as long as
    ``STATUS.current`` is 1 and ``STATUS.abort`` is 0.
 
 The clear also clears the sticky bits of ``STATUS``, as in every release. Firmware of release 1.2 that writes

@@ -305,7 +305,8 @@ A frame with hop 0 is for this node: the header leaves with hop 7, a write updat
 byte leaves carrying the register's value after the write (a read returns the value, a write echoes it).
 A frame with another hop leaves with the hop decreased by one and its data unchanged.
 Frames may follow each other back to back.
-The ring master waits 4 ``ring_clk`` cycles after ``ring_rst_n`` rises before sending.
+The ring master waits 4 ``ring_clk`` cycles after ``ring_rst_n`` rises before sending, so the first byte may be
+sampled on the fourth ``ring_clk`` edge after the rise.
 
 .. list-table:: Ring registers
    :header-rows: 1
@@ -324,7 +325,8 @@ The ring master waits 4 ``ring_clk`` cycles after ``ring_rst_n`` rises before se
      - ``COMMAND``
      - write
      - 0
-     - 0: ``restart``, 1: ``clear_status``; writing 1 issues the command, reads return 0; release 1.3:
+     - 0: ``restart``, 1: ``clear_status``; writing 1 issues the command, reads return 0 and a write echoes 0;
+       release 1.3:
        ``clear_status`` also clears the tile count
    * - 2
      - ``STATUS``
@@ -357,10 +359,11 @@ The ring master waits 4 ``ring_clk`` cycles after ``ring_rst_n`` rises before se
      - the streams are discarded until ``restart``
    * - 2
      - ``load_error``
-     - sticky: ``load_last`` did not match the load's length
+     - sticky: ``load_last`` did not match the load's length; cleared by ``clear_status`` and by a core reset
    * - 3
      - ``record_error``
-     - sticky: a bad header or a ``wgt_last`` that did not match the record's length
+     - sticky: a bad header or a ``wgt_last`` that did not match the record's length; cleared by
+       ``clear_status`` and by a core reset
    * - 4
      - ``busy``
      - a pixel tile is in progress (from its first load beat to its last result beat)
@@ -374,11 +377,14 @@ The ring master waits 4 ``ring_clk`` cycles after ``ring_rst_n`` rises before se
      - none
      - 0
 
-``STATUS`` reads the last status that crossed from the core, at most about 16 ``ring_clk`` cycles old.
+``STATUS`` reads the last status that crossed from the core, taken at most 16 ``ring_clk`` cycles before the edge
+that samples the read frame's data byte.
+While the core is in reset, and until the first status transfer after it lands, it keeps the last status sent
+before the reset.
 In release 1.1 the same transfer carries the tile count.
 ``restart`` ends the discarding state, and when the block is not discarding it aborts the pixel tile in progress
-and returns the sequencer and both parsers to a record boundary, as a core reset would but keeping the
-configuration and the status.
+and returns the sequencer and both parsers to a record boundary and drops the layer records waiting in the
+weight banks, as a core reset would, but keeping the configuration, the status and the kernel.
 A ``restart`` drops ``res_valid`` even in mid-result, so the ISP stops its result receiver first.
 
 Command timing
@@ -400,6 +406,9 @@ A ``clear_status`` written at the same phase clears the count on edge ``D - 2``,
 edge ``D - 3`` is counted on the clear's own edge and leaves 1, one that moves on ``D - 4`` leaves 0, and one
 that moves on ``D - 2`` or later counts to 1 after the clear.
 
+A ``restart`` ends the discarding state on the edge where a ``clear_status`` written with it clears ``abort``,
+so ``STATUS.discarding`` reads 0 from 28 ``ring_clk`` cycles after the reference edge (section Tile count).
+
 Both facts describe the RTL of release 1.3 as released.
 Release 2.1 states them and changes no RTL and no outcome, and release 2.2 keeps them.
 
@@ -412,7 +421,8 @@ that edge.
 The ring side drops the request once it has seen the acknowledge through its synchronizer, at most about two
 ``ring_clk`` cycles later.
 Let ``A`` be the ``clk`` edge where the internal core reset asserts, that is the edge where the readies and
-``res_valid`` fall, two edges after the first edge that samples ``rst_n`` low.
+``res_valid`` fall, one edge after the first edge that samples ``rst_n`` low (the second edge that samples it
+low).
 The core's registers are in reset from ``A + 1``, and a command pulse that is still pending at ``A`` is masked.
 
 In release 2.2 a command acts once whatever ``A`` is.
@@ -506,8 +516,8 @@ Release 2.2 takes such a command once, as section Commands and a core reset give
      - unchanged
    * - Ring reset alone
      - keeps counting
-     - cleared to 0 until the first status transfer after the reset lands, about 14 ``ring_clk`` cycles after
-       ``ring_rst_n`` rises
+     - cleared to 0 until the first status transfer after the reset lands, within 20 ``ring_clk`` cycles of
+       ``ring_rst_n`` rising, or of the end of a core reset when that is later
      - cleared to 0, set to 1 by that transfer
    * - Both resets (power-up)
      - cleared to 0
@@ -555,7 +565,7 @@ Where requests meet
      - not taken: ``load_ready`` and ``wgt_ready`` are low until the replay lands
    * - Ring reset (``ring_rst_n`` low) alone
      - ring registers return to their defaults, ``ring_out_valid`` stays low, frames in flight are lost; the defaults are replayed to the core when it ends; the core's streams continue
-   * - Ring frame sent in the first allowed cycle (4 ``ring_clk`` cycles after ``ring_rst_n`` rises)
+   * - Ring frame sent in the first allowed cycle (section Register ring)
      - taken and forwarded
    * - Core reset and ring reset together
      - as power-up

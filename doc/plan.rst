@@ -167,6 +167,7 @@ of the observation bank and to channel 0 of buffer P.
 ``load_last`` is asserted with the last beat of the load (beat 63, or 127 with ``separate_x``).
 The observation bank is single-port and 64 bits wide, so the block accepts at most one beat every four cycles
 (256 cycles for a load of 64 beats).
+While it discards, it can take a beat every cycle.
 
 Weight stream
 -------------
@@ -268,6 +269,8 @@ A header of an unknown kind or with a reserved field value, a ``wgt_last`` that 
 length, or a ``load_last`` that does not match the load's length sets the sticky status bit of its stream and
 puts the block into the discarding state (below), because the framing of the stream can no longer be trusted.
 The pixel tile in progress is abandoned and sends no further results.
+A result beat can still move on the three ``clk`` edges after the edge where the beat that breaks the framing
+moves.
 
 Memories and data layout
 ========================
@@ -502,7 +505,7 @@ The ring node keeps the ring registers (:doc:`interface`) on ``ring_clk``.
 Their configuration crosses to ``clk`` by a four-phase request-acknowledge handshake with held data, as one
 transfer that carries the whole configuration and any commands written since the last transfer.
 The core's status crosses back the same way, repeatedly, so that a ring read of ``STATUS`` is never more than
-about 16 ring clock cycles old.
+16 ring clock cycles old (:doc:`interface`, section Register ring).
 The core keeps the received configuration as its shadow copy, and loads its working copy from it only between
 pixel tiles (from the end of the result stream to the first beat of the next load).
 
@@ -515,6 +518,8 @@ The tiles' kernel registers do not keep their taps through a core reset, so a ke
 before the next layer that uses the kernel.
 When the reset ends the core reports ``STATUS.config_wait``, and the ring node answers with a replay of the
 whole configuration (without commands).
+The replay lands within 16 ``ring_clk`` cycles of ``rst_n`` rising, or of ``ring_rst_n`` rising when that is
+later.
 Until the replay has landed, ``load_ready`` and ``wgt_ready`` stay low and ``res_valid`` is low.
 The core then starts in the discarding state (``STATUS.discarding`` and the sticky ``STATUS.abort`` set), in
 which it accepts and drops every beat of the load and weight streams and offers no result.
@@ -530,7 +535,7 @@ A ring reset returns the ring registers to their defaults and drops ring frames 
 stays low while it lasts.
 When it ends, the ring node replays the defaults to the core, which lands within 16 ``ring_clk`` cycles of
 ``ring_rst_n`` rising, so the two copies agree again.
-The ring master must wait 4 ``ring_clk`` cycles after ``ring_rst_n`` rises before it sends the first byte, and it
+The ring master waits before it sends the first byte, as :doc:`interface` (section Register ring) gives, and it
 should not start a pixel tile until the replay has landed.
 The core's streams are not affected.
 

@@ -21,6 +21,7 @@ include flow/eco.mk
 include flow/recover.mk
 include flow/metal.mk
 include flow/grade/grade.mk
+include flow/fix.mk
 
 # synthesis
 define synth_rules
@@ -126,25 +127,29 @@ $(eval $(call top_abstract_rules,$(E)/top))
 $(eval $(call top_abstract_rules,$(RC)/top))
 $(eval $(call top_abstract_rules,$(MT)))
 $(eval $(call top_abstract_rules,$(GMT)))
+$(eval $(call top_abstract_rules,$(FX)/top))
+$(eval $(call top_abstract_rules,$(GX)/top))
 
 # Hand-off set: every view of both levels as sign-off judged them, the loop-slack report and a
 # manifest. It takes the GDS and the sign-off runs as they stand and remakes neither, and the
 # manifest fails where a run is missing, incomplete or of other files. Netlist and SPEF are
 # the sign-off run's own. The level's SDC needs the sign-off command's helper for its port
 # budgets, so each mode at each corner is also written out as the timing session applied it.
-# The release's top is the metal-only top of release 1.3, which also hands over its list of
-# spare cells, each used or free. HANDOFF_TOP=build/eco/recovery/top HANDOFF_TOP_RUN=dba_top_recovered
+# The release's top is release 1.4's, the metal-only fixes of release 1.3's top, which also hands
+# over its list of spare cells, each used or free. make handoff-1.3 gives release 1.3's set, and
+# HANDOFF_TOP=build/eco/recovery/top HANDOFF_TOP_RUN=dba_top_recovered
 # HANDOFF_LOOP=build/checks/recovered/loop_slack.rpt gives release 1.2's,
 # HANDOFF_TOP=build/eco/tile_count/top HANDOFF_TOP_RUN=dba_top_eco
 # HANDOFF_LOOP=build/checks/eco/loop_slack.rpt release 1.1's, and HANDOFF_TOP=build/flow/top
 # HANDOFF_TOP_RUN=dba_top HANDOFF_LOOP=build/checks/final/loop_slack.rpt release 1.0's.
 H = build/handoff
 HANDOFF_TILE_RUN = dba_tile
-HANDOFF_TOP = $(MT)
-HANDOFF_TOP_RUN = dba_top_metal
-HANDOFF_LOOP = build/checks/metal/loop_slack.rpt
+HANDOFF_TOP = $(FX)/top
+HANDOFF_TOP_RUN = dba_top_fix
+HANDOFF_LOOP = build/checks/fix/loop_slack.rpt
 HANDOFF_EXTRA = $(if $(filter $(RC)/top,$(HANDOFF_TOP)),dba_top_spares.txt=$(RC)/top/spares.txt) \
-    $(if $(filter $(MT),$(HANDOFF_TOP)),dba_top_spares.txt=$(MT)/spares.txt)
+    $(if $(filter $(MT),$(HANDOFF_TOP)),dba_top_spares.txt=$(MT)/spares.txt) \
+    $(if $(filter $(FX)/top,$(HANDOFF_TOP)),dba_top_spares.txt=$(FX)/top/spares.txt)
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = ss tt ff
 signoff_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
@@ -169,7 +174,7 @@ handoff_sdc = for role in write check; do \
 	done
 
 handoff: $(HANDOFF_TOP)/abstract/dba_top.lef $(B)/tile/abstract/dba_tile.lef $(HANDOFF_LOOP) \
-    $(if $(filter $(MT),$(HANDOFF_TOP)),$(MT)/spares.txt) \
+    $(if $(filter $(MT),$(HANDOFF_TOP)),$(MT)/spares.txt) $(if $(filter $(FX)/top,$(HANDOFF_TOP)),$(FX)/top/spares.txt) \
     $(foreach run,$(HANDOFF_TOP_RUN) $(HANDOFF_TILE_RUN),$(addprefix $(CHECK_SIGNOFF)/$(run)/,report.json layout/final.v parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef))
 	@test "$(CHECK_STAGE)" = final || { echo "FAIL the hand-off takes the final layout, not CHECK_STAGE=$(CHECK_STAGE)"; exit 1; }
 	@for layout in $(HANDOFF_TOP) $(B)/tile; do \
@@ -190,6 +195,12 @@ handoff: $(HANDOFF_TOP)/abstract/dba_top.lef $(B)/tile/abstract/dba_tile.lef $(H
 	    $(HANDOFF_COPIES) $(HANDOFF_SDCS) > $(H)/manifest.txt.partial
 	mv $(H)/manifest.txt.partial $(H)/manifest.txt
 	ls -l $(H)
+
+# release 1.3's set, from its own sign-off run
+.PHONY: handoff-1.3
+handoff-1.3:
+	$(MAKE) --no-print-directory handoff H=build/handoff-1.3 HANDOFF_TOP=$(MT) HANDOFF_TOP_RUN=dba_top_metal \
+	    HANDOFF_LOOP=build/checks/metal/loop_slack.rpt
 
 # GDS of each routed level, merged by KLayout with the platform's layer map; the fakerams
 # have no layout and stay as outlines
@@ -330,10 +341,10 @@ signoff-metal: $(MT)/final.gds $(M)/synth/synth.v
 	signoff run signoff/dba_top_metal.toml -j 8
 
 # The grade of release 2.0 follows release 1.3's steps, from its own sources and build folder.
-SIGNOFF_STEPS = signoff-tile signoff-top eco signoff-eco recover signoff-recovered metal signoff-metal mutants-seed7 \
-    own-checks own-checks-eco own-checks-recovered own-checks-metal \
+SIGNOFF_STEPS = signoff-tile signoff-top eco signoff-eco recover signoff-recovered metal signoff-metal signoff-top-fix \
+    mutants-seed7 own-checks own-checks-eco own-checks-recovered own-checks-metal own-checks-fix \
     grade-gds signoff-tile-1200 signoff-top-1200 own-checks-g1200 command-sweep signoff-top-1200-metal own-checks-g1200-metal \
-    handoff grade-handoff
+    signoff-top-1200-fix own-checks-g1200-fix kernel-boot-sweep handoff grade-handoff
 
 signoff: clean-flow
 	$(MAKE) gds
@@ -357,14 +368,16 @@ model-check:
 release-inputs:
 	python3 scripts/release_inputs.py --check
 
-# CI follows the grade. Release 1.x's benches run in make signoff. Every step runs, so that one
-# failure does not hide the others, and any failure fails ci.
+# CI follows the grade. Releases 1.4 and 2.3 have one RTL and one bench, so the bench check runs on
+# release 2.3's top, and the new tests and both releases' twelve runs run in the kernel-boot sweep.
+# Every step runs, so that one failure does not hide the others, and any failure fails ci.
 ci:
 	status=0; \
 	$(MAKE) model-check || status=1; \
 	$(MAKE) metal-cases || status=1; \
 	$(MAKE) release-inputs || status=1; \
-	$(MAKE) grade-bench || status=1; \
+	$(MAKE) fix-bench || status=1; \
+	$(MAKE) kernel-boot-sweep || status=1; \
 	$(MAKE) clear-sweep || status=1; \
 	$(MAKE) grade-ring-bound || status=1; \
 	$(MAKE) grade-check-design-tile || status=1; \

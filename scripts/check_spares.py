@@ -131,19 +131,22 @@ def main():
     parser.add_argument("--clock", default="clk", help="clock port of the spare flops")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--list", help="spare list for the hand-off, written after a pass")
-    parser.add_argument("--used", help="spares that a metal-only change took: name, tab, function")
+    parser.add_argument("--used", nargs="+", default=[],
+                        help="spares that each metal-only change took: name, tab, function")
     args = parser.parse_args()
 
     used = {}
-    if args.used:
+    for listing in args.used:
         try:
-            with open(args.used) as lines:
+            with open(listing) as lines:
                 for number, line in enumerate(lines, 1):
                     if not line.strip():
                         continue
                     name, tab, function = line.rstrip("\n").partition("\t")
                     if not tab or not name or not function.strip():
-                        raise Unreadable(f"{args.used}:{number}: not name, tab, function")
+                        raise Unreadable(f"{listing}:{number}: not name, tab, function")
+                    if name in used:
+                        raise Unreadable(f"{listing}:{number}: {name} is already used, as {used[name]}")
                     used[name] = function
         except (OSError, Unreadable) as problem:
             print(f"FAIL {problem}")

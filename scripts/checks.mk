@@ -14,8 +14,9 @@ CHECK_SIGNOFF = build/signoff
 # The top under check: the flow's top of release 1.0 (CHECK_TOP=flow), the routed top of
 # release 1.1 after the tile-count ECO (CHECK_TOP=eco), the top of release 1.2 recovered from
 # it (CHECK_TOP=recovered), release 1.3's metal-only change of that (CHECK_TOP=metal), the
-# 1.2 GHz grade of release 2.1 (CHECK_TOP=g1200) or release 2.2's metal-only change of that
-# (CHECK_TOP=g1200-metal), each with its own results folder C. The tile is the flow's in the
+# 1.2 GHz grade of release 2.1 (CHECK_TOP=g1200), release 2.2's metal-only change of that
+# (CHECK_TOP=g1200-metal), or the metal-only fixes of releases 1.4 and 2.3 on the tops of 1.3 and
+# 2.2 (CHECK_TOP=fix, g1200-fix), each with its own results folder C. The tile is the flow's in the
 # first four and the grade's own in the last two. Loop slack and the IR
 # sum read each level's sign-off run (tile_CHECK_RUN, top_CHECK_RUN), whose report must carry
 # the level's _CHECK_NAME. Flat timing and loop slack read the top's SDC, top_CHECK_SDC.
@@ -33,7 +34,7 @@ CHECK_DESIGN ?= designs/dba_top.json
 CHECK_TB_CELLS ?= tb/cells
 C = build/checks/$(CHECK_STAGE)
 CHECK_RTL_DIR = build/checks/rtl
-else ifneq ($(filter eco recovered metal,$(CHECK_TOP)),)
+else ifneq ($(filter eco recovered metal fix,$(CHECK_TOP)),)
 ifneq ($(CHECK_STAGE),final)
 $(error the ECO'd top is checked at its final stage only, not CHECK_STAGE=$(CHECK_STAGE))
 endif
@@ -43,6 +44,8 @@ recovered_CHECK_DIR = build/eco/recovery/top
 recovered_CHECK_NAME = dba_top_recovered
 metal_CHECK_DIR = build/eco/metal/top
 metal_CHECK_NAME = dba_top_metal
+fix_CHECK_DIR = build/eco/fix/top
+fix_CHECK_NAME = dba_top_fix
 top_CHECK_DIR ?= $($(CHECK_TOP)_CHECK_DIR)
 top_CHECK_RUN ?= $(CHECK_SIGNOFF)/$($(CHECK_TOP)_CHECK_NAME)
 top_CHECK_NAME = $($(CHECK_TOP)_CHECK_NAME)
@@ -51,13 +54,19 @@ top_CHECK_NAME = $($(CHECK_TOP)_CHECK_NAME)
 ifeq ($(CHECK_TOP),metal)
 CHECK_DESIGN ?= designs/dba_top_metal.json
 CHECK_TB_CELLS ?= build/eco/metal/src/tb/cells
+else ifeq ($(CHECK_TOP),fix)
+CHECK_DESIGN ?= designs/dba_top_fix.json
+CHECK_TB_CELLS ?= build/eco/fix/src/tb/cells
+# against release 1.3's flat timing and loop slack (run r32)
+METAL_GOALS = --setup 9.8 --hold 10.3 --loop-slack 72.7
+CHECK_EXTRA = metal-goals
 else
 CHECK_DESIGN ?= designs/dba_top_eco.json
 CHECK_TB_CELLS ?= build/eco/tile_count/src/tb/cells
 endif
 C = build/checks/$(CHECK_TOP)
 CHECK_RTL_DIR = $(C)/rtl
-else ifneq ($(filter g1200 g1200-metal,$(CHECK_TOP)),)
+else ifneq ($(filter g1200 g1200-metal g1200-fix,$(CHECK_TOP)),)
 tile_CHECK_DIR = build/g1200/tile
 tile_CHECK_RUN = $(CHECK_SIGNOFF)/dba_tile_1200
 tile_CHECK_NAME = dba_tile_1200
@@ -72,7 +81,7 @@ CHECK_TB_CELLS ?= build/g1200/src/tb/cells
 # Results of a stage before the final one go to a folder of their own, so that they never stand
 # where the final loop-slack report is taken from.
 C = build/checks/g1200$(if $(filter-out final,$(CHECK_STAGE)),_$(CHECK_STAGE))
-else
+else ifeq ($(CHECK_TOP),g1200-metal)
 # release 2.2: the metal-only change of the grade's routed top, with its own sources and bench
 ifneq ($(CHECK_STAGE),final)
 $(error the metal-only top is checked at its final stage only, not CHECK_STAGE=$(CHECK_STAGE))
@@ -85,6 +94,22 @@ CHECK_TB_CELLS ?= build/g1200/metal/src/tb/cells
 CHECK_SPARES_USED = --used build/g1200/metal/top/metal_spares.txt
 C = build/checks/g1200-metal
 CHECK_EXTRA_METAL = metal-goals
+METAL_GOALS = --setup 21.1 --hold 10.3 --loop-slack 58.4
+else
+# release 2.3: the metal-only fixes on the top of release 2.2
+ifneq ($(CHECK_STAGE),final)
+$(error the fixed top is checked at its final stage only, not CHECK_STAGE=$(CHECK_STAGE))
+endif
+top_CHECK_DIR ?= build/g1200/fix/top
+top_CHECK_RUN ?= $(CHECK_SIGNOFF)/dba_top_1200_fix
+top_CHECK_NAME = dba_top_1200_fix
+CHECK_DESIGN ?= designs/dba_top_1200_fix.json
+CHECK_TB_CELLS ?= build/g1200/fix/src/tb/cells
+CHECK_SPARES_USED = --used build/g1200/metal/top/metal_spares.txt build/g1200/fix/top/metal_spares.txt
+C = build/checks/g1200-fix
+CHECK_EXTRA_METAL = metal-goals
+# against release 2.2's flat timing and loop slack (run r41)
+METAL_GOALS = --setup 21.1 --hold 10.3 --loop-slack 58.4
 endif
 CHECK_RTL_DIR = $(C)/rtl
 # The level settings of the grade's own build. They must override, since the levels' config.mk
@@ -95,7 +120,7 @@ override top_MACRO_LIBS = $(SRAM_LIBS) build/g1200/tile/abstract/dba_tile_ss.lib
 # The grade's tops alone carry spare cells from the flow.
 CHECK_EXTRA = spare-cells $(CHECK_EXTRA_METAL)
 else
-$(error CHECK_TOP is flow, eco, recovered, metal, g1200 or g1200-metal, not $(CHECK_TOP))
+$(error CHECK_TOP is flow, eco, recovered, metal, fix, g1200, g1200-metal or g1200-fix, not $(CHECK_TOP))
 endif
 
 # Parasitics of the stage: its own SPEF where the flow wrote one, else the checks extract or
@@ -113,7 +138,7 @@ CHECK_NETLISTS = $(C)/tile/netlist.v $(C)/top/netlist.v
 
 .PHONY: own-checks scan-shift scan-shift-tile scan-shift-top reset-known reset-known-rtl reset-known-netlist
 .PHONY: flat-timing loop-slack slvt-share stage-targets ir-sum checks-always own-checks-eco own-checks-recovered own-checks-metal
-.PHONY: own-checks-g1200 own-checks-g1200-metal spare-cells metal-goals
+.PHONY: own-checks-fix own-checks-g1200 own-checks-g1200-metal own-checks-g1200-fix spare-cells metal-goals
 
 checks-always:
 
@@ -226,7 +251,8 @@ loop-slack: $(C)/loop_slack.rpt
 
 ifeq ($(CHECK_TOP),flow)
 build/checks/eco/loop_slack.rpt build/checks/recovered/loop_slack.rpt build/checks/metal/loop_slack.rpt \
-    build/checks/g1200/loop_slack.rpt build/checks/g1200-metal/loop_slack.rpt: checks-always
+    build/checks/fix/loop_slack.rpt build/checks/g1200/loop_slack.rpt build/checks/g1200-metal/loop_slack.rpt \
+    build/checks/g1200-fix/loop_slack.rpt: checks-always
 	$(MAKE) --no-print-directory $@ CHECK_TOP=$(notdir $(@D)) CHECK_STAGE=final
 endif
 
@@ -258,9 +284,9 @@ ir-sum:
 	tclsh scripts/check_ir_sum.tcl $(tile_CHECK_NAME) $(tile_CHECK_RUN)/report.json $(tile_CHECK_DIR)/final.def \
 	    $(top_CHECK_NAME) $(top_CHECK_RUN)/report.json $(top_CHECK_DIR)/final.def
 
-# Release 2.2's goals against release 2.1's flat timing and loop slack (run r39): flat func setup
-# and hold at most 1 ps lower, and the loop slack of every tile no lower
-METAL_GOALS = --setup 21.1 --hold 10.3 --loop-slack 58.4
+# A metal-only release's goals against its start's flat timing and loop slack (METAL_GOALS, set
+# with the top): flat func setup and hold at most 1 ps lower, and the loop slack of every tile no
+# lower
 metal-goals: $(C)/flat/func_ss.txt $(C)/flat/func_ff.txt $(C)/loop_slack.rpt scripts/check_metal_goals.py
 	python3 scripts/check_metal_goals.py --flat-ss $(C)/flat/func_ss.txt --flat-ff $(C)/flat/func_ff.txt \
 	    --loop $(C)/loop_slack.rpt $(METAL_GOALS)
@@ -279,8 +305,9 @@ own-checks:
 	done; \
 	exit $$status
 
-# the same checks on the ECO'd tops of releases 1.1, 1.2 and 1.3, and on both levels of the grade
-own-checks-eco own-checks-recovered own-checks-metal own-checks-g1200 own-checks-g1200-metal:
+# the same checks on the ECO'd tops of releases 1.1 to 1.4, and on both levels of the grade
+own-checks-eco own-checks-recovered own-checks-metal own-checks-fix own-checks-g1200 own-checks-g1200-metal \
+    own-checks-g1200-fix:
 	$(MAKE) --no-print-directory own-checks CHECK_TOP=$(patsubst own-checks-%,%,$@)
 
 .DEFAULT_GOAL := $(checks_default_goal)

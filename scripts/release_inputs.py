@@ -15,8 +15,9 @@ LIST = "releases/inputs_1.x.sha256"
 
 # Folders that the flow reads whole, by wildcard, so that a new file in them is a change too
 FOLDERS = ["rtl/", "tb/", "tests/", "model/", "eco/tile_count/", "eco/count_clear/", "flow/", "tools/"]
-# The grade's own files, and the tools' notes, which no build reads
-OUTSIDE = ["flow/grade/", "tools/README.rst"]
+# The grade's own files, release 1.4's fixes, which no build of releases 1.0 to 1.3 reads, and the
+# tools' notes, which no build reads
+OUTSIDE = ["flow/grade/", "flow/fix/", "flow/fix.mk", "tools/README.rst"]
 
 # Files named one by one
 FILES = {

@@ -4,8 +4,10 @@
 G = build/g1200
 GRADE_PATCHES = $(METAL_PATCHES) eco/clear_sweep/tb.patch
 GRADE_RTL = $(patsubst %,$(G)/src/%,$(RTL))
-# release 2.2, the metal-only change of the grade's top (flow/grade/metal.mk)
+# release 2.2, the metal-only change of the grade's top (flow/grade/metal.mk), and release 2.3,
+# its metal-only fixes (flow/fix.mk)
 GM = $(G)/metal
+GX = $(G)/fix
 
 # the patched sources, in a copy
 $(G)/src.hash: FORCE
@@ -47,12 +49,19 @@ $(G)/top/spares.txt: $(G)/top/final.def scripts/check_spares.py
 	    --lef $(CELL_LEFS) $(SRAM_LEFS) $(G)/tile/abstract/dba_tile.lef --list $@.partial
 	mv $@.partial $@
 
-# The grade's hand-off set, beside release 1.3's, from its own sign-off runs: release 2.2's top, the
-# metal-only change of 2.1's, with the grade's tile. make grade-handoff-2.1 gives release 2.1's.
-.PHONY: grade-handoff grade-handoff-2.1
-grade-handoff: $(G)/src/done $(GM)/src/done
+# The grade's hand-off set, beside release 1.4's, from its own sign-off runs: release 2.3's top, the
+# metal-only fixes of 2.2's, with the grade's tile. make grade-handoff-2.2 and grade-handoff-2.1
+# give the earlier releases' sets.
+.PHONY: grade-handoff grade-handoff-2.2 grade-handoff-2.1
+grade-handoff: $(G)/src/done $(GX)/src/done
+	$(GRADE_MAKE) $(GX)/top/spares.txt
+	$(GRADE_MAKE) handoff H=build/handoff-1200 HANDOFF_TOP=$(GX)/top HANDOFF_TOP_RUN=dba_top_1200_fix \
+	    HANDOFF_TILE_RUN=dba_tile_1200 HANDOFF_LOOP=build/checks/g1200-fix/loop_slack.rpt \
+	    HANDOFF_EXTRA=dba_top_spares.txt=$(GX)/top/spares.txt HANDOFF_GRADE="1.2 GHz, clk at 833 ps (release 2.3)"
+
+grade-handoff-2.2: $(G)/src/done $(GM)/src/done
 	$(GRADE_MAKE) $(GM)/top/spares.txt
-	$(GRADE_MAKE) handoff H=build/handoff-1200 HANDOFF_TOP=$(GM)/top HANDOFF_TOP_RUN=dba_top_1200_metal \
+	$(GRADE_MAKE) handoff H=build/handoff-1200-2.2 HANDOFF_TOP=$(GM)/top HANDOFF_TOP_RUN=dba_top_1200_metal \
 	    HANDOFF_TILE_RUN=dba_tile_1200 HANDOFF_LOOP=build/checks/g1200-metal/loop_slack.rpt \
 	    HANDOFF_EXTRA=dba_top_spares.txt=$(GM)/top/spares.txt HANDOFF_GRADE="1.2 GHz, clk at 833 ps (release 2.2)"
 

@@ -30,8 +30,8 @@ grade-early: $(G)/src/done
 	signoff run signoff/dba_tile_1200.toml --early $(G)/tile/detail_place.def -j 4 --out $(SIGNOFF_OUT)/early_tile_1200
 	signoff run signoff/dba_top_1200.toml --early $(G)/top/detail_place.def -j 4 --out $(SIGNOFF_OUT)/early_top_1200
 
-# release runs of the current grade after the whole ones, each with its own folder as for
-# releases 1.0 to 1.3
+# release runs of release 2.2 after the whole ones, each with its own folder as for releases 1.0
+# to 1.3 (make fix-release gives those of the current releases)
 grade-release:
 	status=0; \
 	signoff run signoff/dba_tile_1200.toml --release -j 8 --out build/signoff-release/dba_tile_1200 || status=1; \

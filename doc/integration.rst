@@ -715,7 +715,8 @@ point, and should take the count before it clears. A ``COMMAND`` written while `
 the reset ends, with the configuration replay, and clears the count and the ``STATUS.abort`` of that reset.
 The bound then counts from the rise of ``rst_n``. Firmware for releases 1.3 to 2.1 that orders a core reset
 should leave those 20 cycles after its last ``COMMAND`` write before asserting it, because a command taken
-just before the reset can land once more after it. Release 2.2 needs no such wait (see Release 2.2 below).
+just before the reset can land once more after it. Releases 1.4, 2.2 and 2.3 need no such wait (see Release
+2.2 and Releases 1.4 and 2.3 below).
 
 The change uses 24 of the 440 spare cells, in clusters 12, 19, 21, 22 and 29, and leaves every spare flop
 free, so the chains keep the lengths of the release 1.2 table above. Its new wires run on M2 to M4.
@@ -774,7 +775,7 @@ Release 2.2
 Release 2.2 makes a ``COMMAND`` act once across a core reset, so the firmware may reset the core at any time
 after a ``COMMAND`` write, with no wait. The Interface page (section Commands and a core reset) gives what
 ``STATUS`` reads after the replay for each edge of the reset. Firmware written for release 2.1, which waits the
-20 ``ring_clk`` cycles, works unchanged. Release 1.3 keeps the wait.
+20 ``ring_clk`` cycles, works unchanged. Release 1.3 keeps the wait, and release 1.4 drops it.
 
 It is a metal-only change of the routed 2.1 top on the grade's spare cells. The base layers, fill included,
 are release 2.1's, and so are the ports, pins, outline, keep-out, supply straps and the tile. The configuration
@@ -784,6 +785,26 @@ new wires run on M2 to M4. The grade's ``dba_top_spares.txt`` of release 2.2 mar
 with the function that each now serves. The other 34 clusters and the rest of cluster 19 stay free, which
 leaves 39 spare flops. The hand-off views come from the metal top (the manifest names its sign-off run,
 ``dba_top_1200_metal``), and the views of release 2.1 must not be used with it.
+
+Releases 1.4 and 2.3
+--------------------
+
+Releases 1.4 and 2.3 are the current releases of the two grades, with one function (:doc:`interface`). For the
+firmware they change three things. A kernel record may follow the last load beat of its pixel tile by any
+number of cycles, so the DMA need not order the weight stream ahead of the load stream at a frame boundary.
+The start-up sequence of section Start-up is unchanged, and step 4 now ends for every reset width and order
+that step 2 allows, whatever state the ring node comes up in. Release 1.4 takes release 2.2's command fix, so
+neither grade needs a wait between a ``COMMAND`` write and a core reset.
+
+Each is a metal-only change of its release's routed top. Base layers, fill, ports, pins, outline, keep-out,
+supply straps and tile are those of releases 1.3 and 2.2, and the new wires run on M2 to M4. The weight
+parser takes a spare inverter, and the configuration request a spare AO22 beside its synchronizer, whose
+second input is the ring reset behind its input buffer. Release 2.3 uses ``spare_18_inv_0`` and
+``spare_21_mux``. Release 1.4 uses eight cells: ``spare_32_inv_0`` for the parser, ``spare_12_mux`` for the
+request, and for the command fix the flop, an inverter and the AOI22 of cluster 12, whose flop is one of the
+few of release 1.x on an ungated leaf of ``clk``, with the AO22 and both NAND2 of cluster 21 beside the pulse
+registers. The flops stay on their scan chains, so the chains keep their lengths. Each hand-off lists the
+spares that its release and the one before took as ``used``, with their functions.
 
 Timing of the grade
 -------------------

@@ -13,8 +13,11 @@ Release 1.3 lets ``clear_status`` clear the tile count and takes a ``COMMAND`` w
 the reset ends; the places that this changes name release 1.3, and what they name release 1.1 for holds in
 releases 1.1 and 1.2.
 Releases 2.0 and 2.1, the 1.2 GHz grade, have the function of release 1.3.
-Release 2.2, the grade's metal fix, makes a ``COMMAND`` act once across a core reset (section Command timing);
-it has release 1.3's function in every other place.
+Release 2.2, the grade's metal fix, makes a ``COMMAND`` act once across a core reset (section Commands and a
+core reset); it has release 1.3's function in every other place.
+Releases 1.4 and 2.3, metal fixes of releases 1.3 and 2.2, have one function: release 2.2's, with a kernel
+record held on the weight banks alone and a power-up that takes nothing from the ring node before the ring's
+reset has acted (section Where requests meet).
 The ports of both levels are the same in every release.
 
 Top-level ports
@@ -425,7 +428,7 @@ Let ``A`` be the ``clk`` edge where the internal core reset asserts, that is the
 low).
 The core's registers are in reset from ``A + 1``, and a command pulse that is still pending at ``A`` is masked.
 
-In release 2.2 a command acts once whatever ``A`` is.
+In releases 1.4, 2.2 and 2.3 a command acts once whatever ``A`` is.
 If the reset asserts on ``C - 2`` or earlier, or is held across ``C``, the core has not taken the command, and it
 lands once with the configuration replay in the first ``clk`` cycle after the internal reset is released.
 If the reset asserts on ``C - 1`` or later, the core took the command before the reset and does not act on it
@@ -440,12 +443,12 @@ The replay still lands the configuration (``CTRL``), with the command bits ignor
    :header-rows: 1
 
    * - Internal reset asserts on
-     - Release 2.2
+     - Releases 1.4, 2.2 and 2.3
      - Releases 1.3 to 2.1
    * - ``C - 2`` or earlier, or held across ``C``
      - the command lands once after the reset: ``discarding`` reads 0 after a ``restart``, and ``abort`` reads 0
        after a ``clear_status``
-     - as release 2.2
+     - as release 1.4
    * - ``C - 1``
      - taken before the reset and masked by it: ``discarding`` and ``abort`` read 1
      - lands once after the reset (0), unless the ring side saw the one-cycle acknowledge, in which case the
@@ -455,7 +458,7 @@ The replay still lands the configuration (``CTRL``), with the command bits ignor
      - acted on ``C`` and again after the reset: ``discarding`` and ``abort`` read 0
    * - later
      - acted on ``C``: ``discarding`` and ``abort`` read 1
-     - as release 2.2
+     - as release 1.4
 
 A ``restart`` that finds a result beat held drops ``res_valid`` on ``C + 2`` when ``A`` is later than ``C + 2``, and
 on ``A`` otherwise.
@@ -463,8 +466,8 @@ In releases 1.3 to 2.1 the window of the second act is as long as it takes the r
 and a reset that is still held when the ring side drops the request ends it early.
 With resets of 8 ``clk`` cycles the testbench saw the second act from ``C`` up to ``C + 4`` at 833 ps, and up to
 ``C + 2`` or ``C + 3`` at 889 ps, depending on the phase.
-Release 2.2 needs no wait between a ``COMMAND`` write and a core reset. Releases 1.3 to 2.1 need the 20
-``ring_clk`` cycles given below.
+Releases 1.4, 2.2 and 2.3 need no wait between a ``COMMAND`` write and a core reset. Releases 1.3 to 2.1 need
+the 20 ``ring_clk`` cycles given below.
 
 Tile count
 ----------
@@ -501,7 +504,7 @@ can have its acknowledge cut off by that reset, and then lands a second time whe
 A ``clear_status`` written right before a core reset can in this way clear the ``STATUS.abort`` of that reset,
 so firmware of those releases that resets the core leaves the 20 cycles of the bound after its last
 ``COMMAND`` write first.
-Release 2.2 takes such a command once, as section Commands and a core reset gives.
+Releases 1.4, 2.2 and 2.3 take such a command once, as section Commands and a core reset gives.
 
 .. list-table:: What changes the tile count
    :header-rows: 1
@@ -549,8 +552,13 @@ Where requests meet
      - ``load_ready`` stays low; the beat waits
    * - Weight beats while both weight banks hold layers not yet finished
      - ``wgt_ready`` stays low until the running layer ends
-   * - Kernel record while a pixel tile is being computed
-     - held at its header until the tile's last layer ends, so the running layers keep their kernel
+   * - Kernel record while a layer record waits in a weight bank or a layer is running
+     - held at its header until both weight banks are empty, so the running layers keep their kernel
+   * - Kernel record after a pixel tile's last load beat, ahead of the tile's first layer record (the load
+       stream running ahead of the weight stream)
+     - taken at once, then the program, and the tile returns its result (releases 1.4 and 2.3); releases 1.0
+       to 2.2 hold the kernel record while the tile waits for that layer record, and the block hangs with
+       ``STATUS`` at 0x50
    * - Result stream back-pressure (``res_ready`` low)
      - ``res_valid`` and the beat are held; the next load waits for the last result beat; the compute pipeline is never stalled, because the result stream runs only after the last layer
    * - Ring write of ``CTRL`` during a pixel tile
@@ -569,6 +577,12 @@ Where requests meet
      - taken and forwarded
    * - Core reset and ring reset together
      - as power-up
+   * - Power-up with ``rst_n`` released before the ring node's reset has acted, the ring node's registers in
+       any state
+     - the configuration request crosses only while ``ring_rst_n`` is high, so the readies stay low until the
+       ring node's replay lands, and ``STATUS`` reads ``abort`` and ``discarding`` with ``config_wait`` at 0
+       (releases 1.4 and 2.3); releases 1.3 to 2.2 can take a request that the ring node never sent, open the
+       readies before ``ring_rst_n`` rises and leave ``STATUS`` at 0x40 to 0x42
    * - Observation bank asked for more than a group's cycles of residual reads and save writes
      - the sequencer inserts idle cycles at the group boundary; results are unchanged
    * - Last result beat in the cycle where a record error or an abort is raised (release 1.1)
@@ -598,7 +612,7 @@ Where requests meet
      - the command can act before the reset and again with the replay, so a ``restart`` ends the discarding
        state and a ``clear_status`` clears the ``STATUS.abort`` of that reset; firmware waits 20 ``ring_clk``
        cycles after a ``COMMAND`` write before a core reset
-   * - ``COMMAND`` and a core reset at any distance (release 2.2)
+   * - ``COMMAND`` and a core reset at any distance (releases 1.4, 2.2 and 2.3)
      - the command acts once: after the reset if the internal reset asserts on ``C - 2`` or earlier or is held
        across ``C``, else before it, and the replay then lands ``CTRL`` alone (section Commands and a core reset)
    * - ``COMMAND`` with ``clear_status`` written in the first ``ring_clk`` cycle after ``rst_n`` rises, or in the

@@ -193,7 +193,10 @@ kind. ``wgt_last`` is asserted with the last beat of each record.
 
 Kernel record beats 1 to 4 hold the taps ``k[0]`` to ``k[24]``, tap ``i`` in byte ``i % 8`` of beat
 ``1 + i / 8`` (byte ``b`` is bits ``8b+7 : 8b``). The last beat has 7 unused bytes.
-A kernel record is taken only while no pixel tile is being computed; it is held at its header beat until then.
+A kernel record is held at its header beat while a layer record waits in a weight bank or a layer is running,
+so that the running layers keep their kernel. A bank is released only when its layer has drained, so the banks
+alone tell both, and a kernel record that follows a tile's last load beat but comes ahead of the tile's first
+layer record is taken at once.
 A kernel record that follows a layer record without the last flag would wait for a program that cannot end, so
 it is a record error.
 The kernel is normally loaded once a frame.
@@ -544,6 +547,9 @@ Power-up
 
 Both resets are applied together. The block then waits in the discarding state for ``COMMAND.restart`` like
 after any core reset, and ``STATUS.abort`` is set.
+The ring node's registers may come up in any state and act on its reset only two to three ``ring_clk`` edges
+after ``ring_rst_n`` falls, so the configuration request reaches the core's synchronizer only while
+``ring_rst_n`` is high. A core reset that ends first therefore takes nothing before the ring node's replay.
 
 Floorplan and clocking
 ======================

@@ -84,45 +84,78 @@ proc fix_mapping {block objects spares_name} {
     return $mapping
 }
 
-# Release 1.4 also takes the patched receiver of release 2.2, with the entries of the grade's
-# metal step. Few of release 1.x's spare flops have an ungated clock, so the flop and its next-state
-# gates come from the nearest cluster that has one, and the gates that mask the two command pulses
-# from the cluster nearest the pulse registers, whose next values come from weak gates. There the
-# clear's inverter is a NAND2 with both inputs on one net, since the clusters near the pulses have
-# no inverter left.
+# Release 1.4 also takes the patched receiver of release 2.2, as the same function on other
+# cells. Few of release 1.x's spare flops have an ungated clock, and the clusters beside the pulse
+# registers sit in the clock tree of a feeder pair, whose leaves the masks' wires ran beside in a
+# first mapping (run r42). So every cell comes from the cluster nearest the receiver, and the mask
+# acts there on the term that the two pulses' NOR2s share, the complement of take:
+#   taken next = request & (taken | reset released), as AOI22 of QN(taken) and the active-high
+#   reset, and QN of the request's second stage twice
+#   pulse next = NOR2(QN(held bit), not take), with not take replaced by NAND2(take, QN(taken))
 proc fix_command_mapping {block objects spares_name} {
-    global metal_prefix
     upvar $spares_name spares
-    set xs {}
-    set ys {}
-    foreach name {acknowledge request restart clear} {
-        lassign [inst_location [dict get $objects $name]] x y
-        lappend xs $x
-        lappend ys $y
+    set restart_driver [driver_of [dict get $objects restart_next]]
+    set clear_driver [driver_of [dict get $objects clear_next]]
+    set shared {}
+    foreach driver [list $restart_driver $clear_driver] {
+        if {$driver eq "" || ![string match NOR2* [[[$driver getInst] getMaster] getName]]} {
+            error "a command pulse's next value does not come from a NOR2"
+        }
+        lappend shared [lmap iterm [loads_of_inst [$driver getInst]] {[$iterm getNet] getName}]
     }
-    set place [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
-        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
-    lassign [take_spares {flop inv aoi22} $place] flop inverter gate
-    lassign [inst_location [dict get $objects restart]] restart_x restart_y
-    lassign [inst_location [dict get $objects clear]] clear_x clear_y
-    set pulses [list [expr {($restart_x + $clear_x) / 2}] [expr {($restart_y + $clear_y) / 2}]]
-    lassign [take_spares {mux nand2 nand2} $pulses] masker nand last
+    set common [lmap name [lindex $shared 0] {expr {$name in [lindex $shared 1] ? $name : [continue]}}]
+    if {[llength $common] != 1} {
+        error "the pulses' NOR2s share [llength $common] input nets, not one"
+    }
+    set not_take [lindex $common 0]
+    set pins {}
+    foreach driver [list $restart_driver $clear_driver] {
+        foreach iterm [loads_of_inst [$driver getInst]] {
+            if {[[$iterm getNet] getName] eq $not_take} {
+                lappend pins [list [[$driver getInst] getName] [[$iterm getMTerm] getName]]
+            }
+        }
+    }
 
+    lassign [inst_location [dict get $objects acknowledge]] x y
+    lassign [take_spares {flop aoi22 inv nand2} [list $x $y]] flop gate inverter nand
     set taken_n [[pin_net $flop QN] getName]
     set request_n [nearest_copy [dict get $objects request_copies] 1 [inst_location $gate]]
+    set reset [nearest_copy [dict get $objects reset_copies] 0 [inst_location $gate]]
     set mapping {}
-    lappend mapping [list "acknowledge next, inverted" $inverter [list A [[dict get $objects acknowledge_next] getName]] \
-        Y ${metal_prefix}acknowledge_next_n {}]
-    lappend mapping [list "taken next" $gate [list A1 $taken_n A2 ${metal_prefix}acknowledge_next_n \
-        B1 [$request_n getName] B2 [$request_n getName]] Y ${metal_prefix}taken_next [list [list [$flop getName] D]]]
+    lappend mapping [list "taken next" $gate [list A1 $taken_n A2 [$reset getName] \
+        B1 [$request_n getName] B2 [$request_n getName]] Y fix_taken_next [list [list [$flop getName] D]]]
     lappend mapping [list "taken" $flop {} QN $taken_n {}]
-    lappend mapping [list "restart next, masked" $masker [list A1 [[dict get $objects restart_next] getName] A2 $taken_n] \
-        Y ${metal_prefix}restart_next [list [list [[dict get $objects restart] getName] D]]]
-    lappend mapping [list "clear next, masked, inverted" $nand [list A [[dict get $objects clear_next] getName] B $taken_n] \
-        Y ${metal_prefix}clear_next_n {}]
-    lappend mapping [list "clear next, masked" $last [list A ${metal_prefix}clear_next_n B ${metal_prefix}clear_next_n] \
-        Y ${metal_prefix}clear_next [list [list [[dict get $objects clear] getName] D]]]
+    lappend mapping [list "take" $inverter [list A $not_take] Y fix_take {}]
+    lappend mapping [list "not take, or taken" $nand [list A fix_take B $taken_n] Y fix_not_take_new $pins]
     return $mapping
+}
+
+# The register pins that a moved pin reaches: its own where it is a register's, else the D pins
+# that its cell drives
+proc register_endpoints {block load} {
+    lassign $load name pin
+    set inst [$block findInst $name]
+    if {[is_register $inst]} {
+        return [list "$name/$pin"]
+    }
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach sink [loads_of [$iterm getNet]] {
+            if {[is_register [$sink getInst]] && [[$sink getMTerm] getName] eq "D"} {
+                lappend found "[[$sink getInst] getName]/D"
+            }
+        }
+    }
+    return $found
+}
+
+# The input pins of a cell
+proc loads_of_inst {inst} {
+    return [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}]
 }
 
 # Every fix of the release that FIX_COMMAND names: 1 adds the patched receiver
@@ -130,7 +163,9 @@ proc all_fixes {block} {
     set spares [free_ungated_spares $block]
     set mapping {}
     if {$::env(FIX_COMMAND)} {
-        set mapping [fix_command_mapping $block [command_objects $block] spares]
+        set objects [command_objects $block]
+        dict set objects reset_copies [net_copies [pin_net [find_one $block "u_rst_sync_core.u_bypass"] Y]]
+        set mapping [fix_command_mapping $block $objects spares]
     }
     return [concat $mapping [fix_mapping $block [fix_objects $block] spares]]
 }

@@ -35,8 +35,8 @@ foreach entry $mapping {
     # The synchronizer's first stage has a setup bound and no hold check, since it crosses from
     # ring_clk, so the endpoint list holds the clk registers alone.
     foreach load $loads {
-        if {$function ne "request cut by ring reset" && [is_register [$block findInst [lindex $load 0]]]} {
-            lappend endpoints [join $load /]
+        if {$function ne "request cut by ring reset"} {
+            lappend endpoints {*}[register_endpoints $block $load]
         }
     }
 }

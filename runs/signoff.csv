@@ -69,6 +69,25 @@ dba_top_1200,setup_slack_ns,0.02012
 dba_top_1200,synth_cells,14775
 dba_top_1200,timed_endpoints,30014
 dba_top_1200,wire_length_um,394360
+dba_top_1200_fix,bench_cycles,46779
+dba_top_1200_fix,bench_lanes,16
+dba_top_1200_fix,bench_layer_cycles,9238
+dba_top_1200_fix,bench_workload_end_ns,39623
+dba_top_1200_fix,bench_workload_start_ns,656
+dba_top_1200_fix,cell_area_um2,4382.94
+dba_top_1200_fix,core_area_um2,63419
+dba_top_1200_fix,die_area_um2,65645.4
+dba_top_1200_fix,excepted_endpoints,94
+dba_top_1200_fix,exceptions,12
+dba_top_1200_fix,hold_slack_ns,0.012088
+dba_top_1200_fix,layer_cycles_at_16_lanes,9238
+dba_top_1200_fix,max_delays_ns,4.833
+dba_top_1200_fix,period_ns,0.833
+dba_top_1200_fix,power_mw,155.009
+dba_top_1200_fix,setup_slack_ns,0.017439
+dba_top_1200_fix,synth_cells,14775
+dba_top_1200_fix,timed_endpoints,30016
+dba_top_1200_fix,wire_length_um,394586
 dba_top_1200_metal,bench_cycles,46779
 dba_top_1200_metal,bench_lanes,16
 dba_top_1200_metal,bench_layer_cycles,9238
@@ -107,6 +126,25 @@ dba_top_eco,setup_slack_ns,0.023392
 dba_top_eco,synth_cells,14760
 dba_top_eco,timed_endpoints,29934
 dba_top_eco,wire_length_um,398708
+dba_top_fix,bench_cycles,46779
+dba_top_fix,bench_lanes,16
+dba_top_fix,bench_layer_cycles,9238
+dba_top_fix,bench_workload_end_ns,42243
+dba_top_fix,bench_workload_start_ns,657
+dba_top_fix,cell_area_um2,4211.48
+dba_top_fix,core_area_um2,63419
+dba_top_fix,die_area_um2,65645.4
+dba_top_fix,excepted_endpoints,94
+dba_top_fix,exceptions,12
+dba_top_fix,hold_slack_ns,0.012422
+dba_top_fix,layer_cycles_at_16_lanes,9238
+dba_top_fix,max_delays_ns,4.889
+dba_top_fix,period_ns,0.889
+dba_top_fix,power_mw,144.582
+dba_top_fix,setup_slack_ns,0.02363
+dba_top_fix,synth_cells,14758
+dba_top_fix,timed_endpoints,30016
+dba_top_fix,wire_length_um,401028
 dba_top_metal,bench_cycles,46779
 dba_top_metal,bench_lanes,16
 dba_top_metal,bench_layer_cycles,9238

@@ -799,7 +799,7 @@ neither grade needs a wait between a ``COMMAND`` write and a core reset.
 Each is a metal-only change of its release's routed top. Base layers, fill, ports, pins, outline, keep-out,
 supply straps and tile are those of releases 1.3 and 2.2, and the new wires run on M2 to M4. The weight
 parser takes a spare inverter, and the configuration request a spare AO22 beside its synchronizer, whose
-second input is the ring reset behind its input buffer. Release 2.3 uses ``spare_18_inv_0`` and
+second input is the ring reset behind its input buffer. Release 2.3 uses ``spare_28_inv_0`` and
 ``spare_21_mux``. Release 1.4 uses six cells: ``spare_32_inv_0`` for the parser, ``spare_12_mux`` for the
 request, and for the command fix the flop, the AOI22, an inverter and a NAND2 of cluster 12 beside the
 receiver, whose flop is one of the few of release 1.x on an ungated leaf of ``clk``. There the fix masks the

@@ -108,7 +108,7 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The trial maps the fixes onto two spare cells, of clusters 18 and 21, and changes 8 nets: two new
+# The trial maps the fixes onto two spare cells, of clusters 21 and 28, and changes 8 nets: two new
 # outputs, the two clusters' tie nets and four nets that gain or lose a pin. No other net may be
 # rerouted.
 [[goal]]

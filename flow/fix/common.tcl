@@ -8,15 +8,25 @@ source $::env(FLOW_DIR)/grade/metal/common.tcl
 proc fix_objects {block} {
     set objects [dict create]
 
-    # kernel record hold: the pins that read the running flag, its scan successor aside
+    # Kernel record hold: the pins that read the running flag, through its buffers. The scan
+    # chain goes on from its QN, in the grade through a buffer that it shares with the logic, so
+    # scan inputs and the buffers keep their nets and only the logic's pins move.
     set running [find_one $block "u_wgt_rx.running_seen*"]
     dict set objects running $running
     set readers {}
-    foreach iterm [[pin_net $running QN] getITerms] {
-        if {[$iterm getInst] eq $running || ![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
-            continue
+    foreach copy [net_copies [pin_net $running QN]] {
+        lassign $copy net polarity
+        foreach iterm [loads_of $net] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV)} $master] || [[$iterm getMTerm] getName] eq "SI"} {
+                continue
+            }
+            if {!$polarity} {
+                error "[$inst getName] reads the running flag itself, not its complement"
+            }
+            lappend readers [list [$inst getName] [[$iterm getMTerm] getName]]
         }
-        lappend readers [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
     }
     if {![llength $readers]} {
         error "no reader of [$running getName]/QN"

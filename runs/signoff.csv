@@ -83,11 +83,11 @@ dba_top_1200_fix,hold_slack_ns,0.012088
 dba_top_1200_fix,layer_cycles_at_16_lanes,9238
 dba_top_1200_fix,max_delays_ns,4.833
 dba_top_1200_fix,period_ns,0.833
-dba_top_1200_fix,power_mw,155.009
-dba_top_1200_fix,setup_slack_ns,0.017439
+dba_top_1200_fix,power_mw,155.008
+dba_top_1200_fix,setup_slack_ns,0.02012
 dba_top_1200_fix,synth_cells,14775
 dba_top_1200_fix,timed_endpoints,30016
-dba_top_1200_fix,wire_length_um,394586
+dba_top_1200_fix,wire_length_um,394529
 dba_top_1200_metal,bench_cycles,46779
 dba_top_1200_metal,bench_lanes,16
 dba_top_1200_metal,bench_layer_cycles,9238

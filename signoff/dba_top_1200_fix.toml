@@ -115,10 +115,7 @@ max = 0
 figure = "nets_rerouted"
 max = 8
 
-# Setup of the top at SS no more than 5 ps below release 2.2's +20.1 ps (run r41). The worst paths
-# are the stream ports', whose budgets count from a clock reference that sign-off takes from the
-# whole tree, and the fixes of releases 1.4 and 2.3, which touch no port path, moved it by up to
-# 2.9 ps (run r42).
+# Setup of the top at SS no more than 1 ps below release 2.2's +20.1 ps (run r41)
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min = 0.0151
+min = 0.0191

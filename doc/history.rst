@@ -2,15 +2,138 @@
 Release history
 ===============
 
-Cozumel-DBA has shipped in two speed grades with the same outline and pins. Releases 1.0 to 1.3 run the core
-clock at 889 ps (1.125 GHz), and releases 2.0 to 2.2 at 833 ps (1.2 GHz). Releases 1.1 to 1.3 each change the
+Cozumel-DBA has shipped in two speed grades with the same outline and pins. Releases 1.0 to 1.4 run the core
+clock at 889 ps (1.125 GHz), and releases 2.0 to 2.3 at 833 ps (1.2 GHz). Releases 1.1 to 1.4 each change the
 routed top of the release before: 1.1 by a functional ECO, 1.2 by a second ECO that recovers area and power and
-places spare cells, and 1.3 by a metal-only change on those spares. Release 2.0 implements both levels again
-from release 1.3's RTL, release 2.1 adds a bench patch and spare cells of the grade's own, and release 2.2 is a
-metal-only change of 2.1's routed top. The current targets and open items are in the README.
+places spare cells, and 1.3 and 1.4 by metal-only changes on those spares. Release 2.0 implements both levels
+again from release 1.3's RTL, release 2.1 adds a bench patch and spare cells of the grade's own, and releases 2.2
+and 2.3 are metal-only changes of the routed top before them. Releases 1.4 and 2.3 have one RTL. The current
+targets and open items are in the README.
 
 A release is named by its commit. The commit that a release names adds only its record and figures to the
 commit it was built from, and changes no input of the build. No tag marks any release.
+
+Releases 1.4 and 2.3
+====================
+
+Releases 1.4 and 2.3 fix three faults of the function, each seen in simulation of releases 1.3 and 2.2 with
+inputs that the specification allows.
+
+- A kernel record was held from a pixel tile's last load beat until the tile's last layer ended. When the
+  load stream ran ahead of the weight stream, the tile's first layer record sat behind that held kernel
+  header, and the block hung with ``wgt_ready`` low and ``STATUS`` at 0x50 (releases 1.0 to 2.2). The kernel
+  record now waits on the weight banks alone: a bank is released only when its layer has drained, so the
+  banks hold it while a layer waits or runs.
+- The configuration receiver is armed in reset, so that a command written during a core reset lands when the
+  reset ends. At power-up the ring node's sender could hold a request that it never raised until its own
+  reset acted, two to three ``ring_clk`` edges after ``ring_rst_n`` fell, and a core reset released first took
+  it. The readies then opened before ``ring_rst_n`` rose and ``STATUS`` never read 0x43, so the firmware hung
+  in start-up step 4 (releases 1.3 to 2.2). The request now reaches the core's synchronizer only while the
+  ring reset input is high.
+- Release 1.3 could act on a ``COMMAND`` twice across a core reset, which release 2.2 had fixed in the grade
+  alone. Release 1.4 takes release 2.2's fix, so the 20-cycle wait goes for both grades.
+
+The RTL patch ``eco/kernel_boot/rtl.patch`` applies on release 2.2's RTL and on release 1.3's with release 2.2's
+command patch, which give the same sources, so releases 1.4 and 2.3 have one RTL and one bench.
+
+Each is a metal-only change of its start's routed top. Release 2.3 uses two spare cells of release 2.2's top and
+reroutes 8 nets. Release 1.4 uses six of release 1.3's and reroutes 15 nets: the weight parser's inverter in
+cluster 32, and in cluster 12 beside the receiver the request's AO22, the ``taken`` flop (one of the few 1.x
+spare flops on an ungated leaf of ``clk``), its AOI22 and an inverter and a NAND2 that mask the term that both
+command pulses share. A first mapping that masked each pulse in cluster 21, beside the pulse registers, ran its
+wires beside the clock leaves of a feeder pair (run r42). Base layers, V7 to M9, ports, pins, outline, keep-out,
+supply straps and tiles are the starts'.
+
+.. list-table:: Where releases 1.4 and 2.3 live
+   :header-rows: 1
+
+   * - Part
+     - Where
+   * - RTL patch, on the stacks of releases 1.3 (with ``eco/command_once/rtl.patch``) and 2.2
+     - ``eco/kernel_boot/rtl.patch``
+   * - bench patch with ``+test=kernel_after_load`` and ``+test=power_up_order``, on the grade's bench
+       patches, and four mutants of the fix
+     - ``eco/kernel_boot/tb.patch``, ``eco/kernel_boot/mutants/``
+   * - make rules and layout scripts (trial, rewire), with release 1.3's routing, splice and final steps
+     - ``flow/fix.mk``, ``flow/fix/``, ``flow/metal/``
+   * - sign-off configurations
+     - ``signoff/dba_top_fix.toml``, ``signoff/dba_top_1200_fix.toml``
+   * - routed tops, GDS and spare lists
+     - ``build/eco/fix/top``, ``build/g1200/fix/top``
+   * - hand-off sets of releases 1.4 and 2.3, and of 1.3 and 2.2
+     - ``build/handoff`` and ``build/handoff-1200`` (``make handoff``, ``grade-handoff``),
+       ``build/handoff-1.3`` and ``build/handoff-1200-2.2`` (``make handoff-1.3``, ``grade-handoff-2.2``)
+
+``make kernel-boot-sweep`` is the evidence for the fixes. Both new tests fail on the RTL of releases 1.3 and 2.2
+at 889 and 833 ps and pass on the patched RTL at both, each of the four mutants fails a test, and the twelve
+bench runs of both new releases pass. The power-up test sets its start through the ports alone (a command or
+``CTRL`` change held in the ring node while both resets fall, in both orders of release, and seeded starts);
+it forces no register, so it runs unchanged at gate level, but it does not start from random register states.
+
+The release run is r42, a clean checkout of commit ``fb1ae4a`` whose ``make signoff`` rebuilt and signed off
+releases 1.0 to 2.2, continued in the same build for the new tops at ``0034c9d``. Sign-off's bench of both
+releases builds in under a minute: the bench patch hands ring frames to one process and keeps one test
+dispatch, where release 2.2's bench took about 12 minutes to build, and CI now takes about ten minutes.
+``make fix-release`` runs ``--release`` on both levels of both releases.
+
+.. list-table:: Verdicts of releases 1.4 and 2.3, release run r42
+   :header-rows: 1
+
+   * - Level
+     - Whole run
+     - ``--release``
+   * - ``dba_tile`` (release 1.4's tile, release 1.0's layout)
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 28 checks
+   * - ``dba_top_fix``
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+   * - ``dba_tile_1200``
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 28 checks
+   * - ``dba_top_1200_fix``
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+
+.. list-table:: Releases 1.3 and 2.2 against releases 1.4 and 2.3 (runs r42)
+   :header-rows: 1
+
+   * - Figure
+     - 1.3
+     - 1.4
+     - 2.2
+     - 2.3
+   * - spare cells used (all releases), nets rerouted
+     - 24; 45
+     - 30; 15
+     - 6; 11
+     - 8; 8
+   * - setup and hold of the top (sign-off)
+     - +26.5 and +12.4 ps
+     - +23.6 and +12.4 ps
+     - +20.1 and +12.1 ps
+     - +20.1 and +12.1 ps
+   * - flat setup at SS and hold at FF; loop slack
+     - +9.8 and +10.3 ps; +72.7 ps
+     - +9.8 and +10.3 ps; +72.7 ps
+     - +21.1 and +10.3 ps; +58.4 ps
+     - +21.1 and +10.3 ps; +58.4 ps
+   * - power at TT; IR drop, tile and top added
+     - 144.58 mW; 1.80% and 1.74%
+     - 144.58 mW; 1.80% and 1.74%
+     - 155.01 mW; 1.71% and 1.83%
+     - 155.01 mW; 1.71% and 1.83%
+   * - mutants, release draw, top
+     - 28 of 30 and 18 of 20
+     - 28 of 30 and 18 of 20
+     - 28 of 30 and 18 of 20
+     - 28 of 30 and 18 of 20
+
+Release 1.4's top setup is 2.9 ps lower than 1.3's on the ``res_ready`` port path, which the fix does not touch.
+The port budgets count from the clock's mean arrival as sign-off takes it, and the register printed as that
+reference moved from 414.2 to 417.1 ps while our own mean of every clock pin moved by less than 0.01 ps, so its
+goal allows 5 ps below 1.3's; the cause was not confirmed. Release 2.3's is equal to 2.2's. The own flat timing,
+which times the top with its tiles from our own reference, is equal in both.
 
 Release 2.2
 ===========
@@ -744,9 +867,10 @@ Building past releases
 ``signoff-tile`` and ``signoff-top``, then 1.1 (``make eco``, ``signoff-eco``), 1.2 (``make recover``,
 ``signoff-recovered``), 1.3 (``make metal``, ``signoff-metal``) and 2.1 (``make grade-gds``,
 ``signoff-tile-1200``, ``signoff-top-1200``, ``own-checks-g1200``) and 2.2 (``command-sweep``,
-``signoff-top-1200-metal``, ``own-checks-g1200-metal``), with the own checks of each top and the hand-off sets
-of releases 1.3 and 2.2. ``make grade-release`` then runs ``--release`` on ``dba_tile_1200`` and
-``dba_top_1200_metal``. Release 2.0 is built again by ``make grade-gds`` at its commit ``b6556b1`` (section
+``signoff-top-1200-metal``, ``own-checks-g1200-metal``), 1.4 and 2.3 (``kernel-boot-sweep``,
+``signoff-top-fix``, ``own-checks-fix``, ``signoff-top-1200-fix``, ``own-checks-g1200-fix``), with the own
+checks of each top and the hand-off sets of releases 1.4 and 2.3. ``make fix-release`` then runs ``--release``
+on both levels of both current releases, and ``make grade-release`` on those of release 2.2. Release 2.0 is built again by ``make grade-gds`` at its commit ``b6556b1`` (section
 Release 2.0).
 
 Releases 1.0 (commit ``a7ff060``, run r24), 1.1 (commit ``8a00bcd``, run r26) and 1.2 (commit ``05fe64a``, run
@@ -759,27 +883,30 @@ changes it only through the patch in ``eco/tile_count``, release 1.2 not at all,
 patch in ``eco/count_clear``, stacked on the first. Release 2.0 takes release 1.3's sources as they are, and
 release 2.1 adds the bench patch in ``eco/clear_sweep`` to the grade's copy, with no change to the RTL. Release
 2.2 stacks the RTL patch in ``eco/command_once`` on release 1.3's two and adds its bench patch to the grade's
-copy.
+copy. Releases 1.4 and 2.3 stack the patches in ``eco/kernel_boot`` on release 2.2's, and release 1.4 takes
+the same stack on release 1.3's sources, so both have one RTL and one bench.
 
 The targets of the flow, the checks and each release:
 
 .. code-block:: sh
 
-   make ci          # the test command: release 1.x inputs unchanged, and the 1.2 GHz grade's bench, the
-                    # clear sweep and read bound, flows to placement, equivalence, checks and early sign-off
+   make ci          # the test command: release 1.x inputs unchanged, release 2.3's bench, the fixes' sweep,
+                    # the clear sweep and read bound, flows to placement, equivalence, checks and early sign-off
    make timing      # synthesis and placement of both levels, with placed timing reports
    make gds         # both levels to GDS
    make signoff     # from an empty build: release 1.0 to GDS and signed off, the three ECOs and their
                     # sign-off, the second mutant draw, own checks on all four tops, the 1.2 GHz grade
                     # to GDS and signed off with its own checks, the command sweep, the 2.2 metal top
-                    # signed off with its own checks, hand-off sets of 1.3 and of 2.2
+                    # signed off with its own checks, the fixes of 1.4 and 2.3 signed off with their own
+                    # checks and sweep, hand-off sets of 1.4 and of 2.3
    make eco         # the ECO of release 1.1 on the routed release 1.0 top, to GDS (build/eco/tile_count)
    make signoff-eco # a whole sign-off run of the ECO'd top
    make recover-trial      # the counts of run r27 on the routed 1.1 top, which change nothing
    make recover     # the recovery ECO of release 1.2 on the routed 1.1 top, to GDS (build/eco/recovery)
    make signoff-recovered  # a whole sign-off run of the recovered top
    make recovered-picture  # the picture of the recovered top
-   make handoff     # the hand-off set and its manifest, from the signed-off build
+   make handoff     # release 1.4's hand-off set and its manifest, from the signed-off build
+   make handoff-1.3 # release 1.3's hand-off set, in build/handoff-1.3
    make floorplan-picture  # the floorplan picture of the routed release 1.0 top
    make own-checks  # scan shift, known outputs after reset, flat timing, loop slack, SLVT, targets, IR sum
    make own-checks-eco  # the same on the ECO'd top (CHECK_TOP=eco)
@@ -799,9 +926,17 @@ The targets of the flow, the checks and each release:
    make own-checks-g1200   # the own checks on both grade levels (CHECK_TOP=g1200), spare cells included
    make clear-sweep        # the tile_count sweep with and without the grade's bench patch, 800 to 950 ps
    make grade-ring-bound   # the clear's read bound with clk at 833 ps
-   make grade-handoff      # release 2.2's hand-off set, in build/handoff-1200
+   make grade-handoff      # release 2.3's hand-off set, in build/handoff-1200
+   make grade-handoff-2.2  # release 2.2's hand-off set, in build/handoff-1200-2.2
    make grade-handoff-2.1  # release 2.1's hand-off set, in build/handoff-1200-2.1
    make grade-bench        # the bench, coverage and mutants of the grade's tile and of the 2.2 top
+   make fix-bench          # the same for the grade's tile and the 2.3 top, for CI
+   make kernel-boot-sweep  # the fixes' tests on the RTL of 1.3, 2.2, 1.4 and 2.3 at both clocks, mutants, both benches
+   make fix grade-fix      # the metal-only fixes of releases 1.4 and 2.3, to GDS (build/eco/fix, build/g1200/fix)
+   make signoff-top-fix signoff-top-1200-fix  # whole sign-off runs of the two fixed tops
+   make own-checks-fix own-checks-g1200-fix    # the own checks on them (CHECK_TOP=fix, g1200-fix)
+   make fix-release        # signoff run --release on both levels of releases 1.4 and 2.3
+   make grade-fix-picture  # the picture of the release 2.3 top
    make grade-early        # early sign-off of the placed grade levels
    make grade-release      # signoff run --release on dba_tile_1200 and dba_top_1200_metal, each in its own folder
    make grade-picture      # the picture of the release 2.1 top

@@ -154,8 +154,9 @@ do not name them.
 CI
 ==
 
-CI ran on a clone of ``5700c62`` at 06:31, beside ``make signoff`` and at low priority, and passed in 575 s. The
-run on the release commit is recorded in the commit that follows it.
+``.ci/run`` passed on a clean clone of the release commit ``93d25bd``, with an empty ``HOME`` and an empty build
+folder, in 564 s (9.4 minutes) with nothing else running, against 1,698 s for release 2.2's in run r41. An
+earlier run on ``5700c62``, beside ``make signoff`` and at low priority, passed in 575 s.
 
 Misses and what was not run
 ===========================

@@ -412,8 +412,7 @@ that moves on ``D - 2`` or later counts to 1 after the clear.
 A ``restart`` ends the discarding state on the edge where a ``clear_status`` written with it clears ``abort``,
 so ``STATUS.discarding`` reads 0 from 28 ``ring_clk`` cycles after the reference edge (section Tile count).
 
-Both facts describe the RTL of release 1.3 as released.
-Release 2.1 states them and changes no RTL and no outcome, and release 2.2 keeps them.
+These facts hold in every release from 1.3.
 
 Commands and a core reset
 -------------------------
@@ -464,8 +463,6 @@ A ``restart`` that finds a result beat held drops ``res_valid`` on ``C + 2`` whe
 on ``A`` otherwise.
 In releases 1.3 to 2.1 the window of the second act is as long as it takes the ring side to see the acknowledge,
 and a reset that is still held when the ring side drops the request ends it early.
-With resets of 8 ``clk`` cycles the testbench saw the second act from ``C`` up to ``C + 4`` at 833 ps, and up to
-``C + 2`` or ``C + 3`` at 889 ps, depending on the phase.
 Releases 1.4, 2.2 and 2.3 need no wait between a ``COMMAND`` write and a core reset. Releases 1.3 to 2.1 need
 the 20 ``ring_clk`` cycles given below.
 

@@ -346,13 +346,16 @@ SIGNOFF_STEPS = signoff-tile signoff-top eco signoff-eco recover signoff-recover
     grade-gds signoff-tile-1200 signoff-top-1200 own-checks-g1200 command-sweep signoff-top-1200-metal own-checks-g1200-metal \
     signoff-top-1200-fix own-checks-g1200-fix kernel-boot-sweep handoff grade-handoff
 
+# Every step runs, so that one failure does not hide the others. The last line names each failed step;
+# README.rst, section Open items, lists those that are known misses, with their figures.
 signoff: clean-flow
 	$(MAKE) gds
-	status=0; \
+	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	    $(MAKE) $$step || { status=1; echo "== $$step: FAIL"; }; \
+	    $(MAKE) $$step || { failed="$$failed $$step"; echo "== $$step: FAIL"; }; \
 	done; \
-	exit $$status
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL, failed steps:$$failed"; exit 1; fi; \
+	echo "make signoff: pass, every step"
 
 # the model's own tests, and the committed cases against a fresh run of their generator
 model-check:

@@ -812,14 +812,28 @@ These are the open and estimated items in full. The README lists each in a line.
   release 1.0 reports were worse: the global-route estimate read up to 8 ps better, and the final report
   reads SS alone (run r25). The ECO times and repairs on extracted wires at both corners, inside the 15 ps
   hold margin. The release 1.0 scripts stay as released under the ECO rules, so their report is not mended.
-- The second mutant draw of the 1.3 bench (``make mutants-seed7``, ``--seed 7``) catches 25 of 30, under the
-  bar of 26, so ``make signoff`` ends with that step failed; the release draw that sign-off judges catches 28
-  of 30. The five survivors (in the weight broadcast's branch 3 reset, the weight parser's word index, the
-  configuration receiver's ``armed`` flag, the feeder's shift gate and the sequencer's ``layer_start``) were
-  argued to change no port, and all five rest on that reasoning alone. Run r32 cited property proofs of the
-  word index and the shift gate, but those were run outside the repository and cannot be rerun from it, so
-  they count for nothing here. ``armed`` is 1 after any reset since release 1.3, so its survivor cannot be
-  shown at all.
+- The second mutant draw of the 1.3 bench (``make mutants-seed7``, ``--seed 7``) catches 25 of 30 (83.3%),
+  under the bar of 26 (85%), and 18 of 20 in control logic. It is the one step of ``make signoff`` that fails,
+  so ``make signoff`` ends with status 2 (run r43, a clean checkout of ``d1f1bea``); the release draw that
+  sign-off judges on the same RTL catches 28 of 30. Each of the five survivors is argued from the RTL to change
+  no output once a reset has acted. None is proved: property proofs of two of them, cited by run r32, were run
+  outside the repository and count for nothing here, and sign-off's own proof starts from zeros with no reset.
+
+  - Weight broadcast, branch 3's ``valid`` set to 1 in reset: the tile leaves its reset one cycle before the
+    branch register and takes two operations with ``first`` and ``last`` low, whose sums the next group's first
+    operation overwrites, and no result is issued without ``last``.
+  - Weight parser, ``accept_index > 4`` stuck at 1 in the word address: the address differs only at beat
+    indices 0 and 3 (the record header and the third scale beat), neither is written to a bank, and the
+    address register loads only on a write.
+  - Configuration receiver, ``request_sync`` inverted in the update of ``armed``: every reset sets ``armed``
+    since release 1.3, and the update only ORs into it.
+  - Feeder pair 0, the shift register's clock gate open at all times: the distribution registers take the
+    shift register one cycle after each valid beat, when it holds the beat's value either way.
+  - Sequencer, ``layer_start`` never raised: it clears the result collector's beat counters, which a layer of
+    16 rows has already wrapped to zero, and which a reset or an abort clears.
+
+  While that reasoning holds, no test can catch them, and the RTL is not changed to remove a mutant, so the
+  draw stays below its bar (``runs/r43-make-signoff.rst``).
 - The bench's sweep of ``clear_status`` across a last beat cannot tell a clear on the counting edge from one a
   cycle before it, since both read 1 at the ports. A design that lost the beat on the counting edge and took it
   a cycle later would pass the sweep, with the grade's patch as well (CS-4), because the counts on each side of

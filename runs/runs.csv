@@ -73,3 +73,5 @@ r41,03715f3,dba_tile_1200,signoff,35.1,,9.5,0,0,1964.3,13775,release 2.2 from a 
 r41,eefe184,dba_top_1200_metal,signoff,20.1,,12.1,0,0,4382.9,30846,release 2.2 from a clean checkout of 03715f3; first whole run failed record only (no row); second pass at eefe184 whole and --release SIGNOFF PASS (31 checks); GDS and DEF as in r40; mutants 28 of 30 and 18 of 20; own checks pass
 r42,5700c62,dba_top_fix,signoff,23.6,,12.4,0,0,4211.5,30128,release 1.4 from a clean checkout of fb1ae4a continued at 5700c62; metal-only on six spares of clusters 12 and 32; 15 nets rerouted; whole (with --record) and --release SIGNOFF PASS (30 and 31 checks); own checks pass; flat +9.8/+10.3; loop +72.7
 r42,0034c9d,dba_top_1200_fix,signoff,20.1,,12.1,0,0,4382.9,30846,release 2.3 from the same build at 5a02393 and 0034c9d; metal-only on spare_28_inv_0 and spare_21_mux; 8 nets rerouted; whole (with --record) SIGNOFF PASS (30 checks); own checks pass; flat +21.1/+10.3; loop +58.4
+r43,d1f1bea,dba_top_fix,signoff,23.6,,12.4,0,0,4211.5,30128,make signoff from a clean checkout; whole run SIGNOFF PASS (31 checks); GDS and DEF as in r42; the one failed step of make signoff is mutants-seed7 (25 of 30)
+r43,d1f1bea,dba_top_1200_fix,signoff,20.1,,12.1,0,0,4382.9,30846,same make signoff; whole run SIGNOFF PASS (31 checks); figures as in r42; GDS and DEF sums not kept by r42 for the release layout
